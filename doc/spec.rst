@@ -1,0 +1,428 @@
+Firing sequencer specification
+==============================
+
+The firing sequencer (``fseq``) turns halftoned image columns into fire data,
+addresses and fire-line pulses for a printbar of eight thermal inkjet dies of
+2,048 nozzles each. It keeps a thermal estimate of every die and sets each
+fire-line pulse from the local temperature. The block is one flat level in
+IHP SG13G2 at 125 MHz with 20 SRAM macros and about 112,000 cells at eight
+estimator lanes.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. The ports and registers are listed in the
+interface description (``doc/interface.rst``), which also gives the outcome of
+every access that can meet another on one resource.
+
+Printbar geometry
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - count per die
+     - contents
+   * - nozzle
+     - 2,048
+     - numbered 0 to 2,047 along the die
+   * - primitive p
+     - 128
+     - nozzles 16p to 16p+15
+   * - thermal node n
+     - 256
+     - nozzles 8n to 8n+7; primitive p covers nodes 2p and 2p+1
+   * - zone z
+     - 8
+     - nodes 32z to 32z+31 (primitives 16z to 16z+15), driven by fire line z
+
+A column is printed in 16 phases. In phase k every primitive fires at most one
+nozzle, so a node receives 0 or 1 drop a phase.
+
+Timebase
+--------
+
+Every timing figure follows from the lane count L (the top-level parameter
+``LANES``, 8 or 4; the block is built at 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - L = 8
+     - L = 4
+   * - slot (one phase)
+     - 2,048 / L + 16 cycles
+     - 272
+     - 528
+   * - column
+     - 16 slots
+     - 4,352 cycles, 28.7 kHz
+     - 8,448 cycles, 14.8 kHz
+   * - pulse budget B
+     - slot - LEAD - TAIL
+     - 256
+     - 512
+
+LEAD and TAIL are both 8 cycles.
+
+The timebase runs from the end of core reset and never stops. A cycle counter
+counts 0 to slot-1 and a phase counter 0 to 15. If ``rst_n`` rises between
+clock edges e0 and e1, the reset synchroniser releases at e2 and the cycle
+starting at e2 is cycle 0 of phase 0 of the first column. Columns of the
+timebase are counted whether or not a page is printing.
+
+A *decision point* is the edge that begins cycle 0 of phase 15. Page start,
+page end, the choice of image column for each die and underrun are decided
+there, from the state as it stood in the cycle before that edge. A word
+accepted on the stream at an edge before the decision point counts there; a
+word accepted at the decision point itself does not.
+
+Image data
+----------
+
+The stream carries each column as 64 words for every die in the die mask, in
+ascending die order. Nozzle 32w+b of a die is bit b of that die's word w.
+``s_axis_tlast`` marks the last word of a column, ``s_axis_tuser[0]`` the
+first word of a page and ``s_axis_tuser[1]`` the words of a page's last
+column.
+
+The first word accepted while no page is being received opens a page. The die
+mask (DIE_MASK) and the staggers (STAGGER) are taken at that word and hold
+until the page has ended. Words are routed by count: word i of a column goes
+to the die that is set bit i / 64 of the mask, as its word i mod 64. A column
+has 64 times the number of set mask bits words. The page's last column is the
+one whose last word carries ``s_axis_tuser[1]``, and its column count N is
+then known. ``s_axis_tlast`` on any other word, a missing ``s_axis_tlast`` on
+the last word, or ``s_axis_tuser[0]`` that differs from "first word of a page"
+set the sticky FRAMING status bit and have no other effect.
+
+After the last word of a page is accepted, ``s_axis_tready`` stays low until
+that page has ended. Consecutive pages are therefore separated by at least
+the time to receive the next page's first column, and a page never changes the
+mask or staggers of the one before it.
+
+Line buffers
+^^^^^^^^^^^^
+
+Each die has a line buffer of eight column slots of 64 words. Image column c
+of a page uses slot c mod 8. For die d the buffer holds column f_d, the one
+being read or read next, and up to seven after it. Here f_d is 0 until the
+page's first decision point and max(0, P - s_d) from the decision point that
+begins print column P (``s_d`` is the die's stagger, below). A word of column
+c for die d is accepted only when c <= f_d + 7.
+
+Column c is *complete* for die d once the die's 64th word of it has been
+accepted. A column that completes after its print column has begun is never
+read, and its slot is reused as though it had been read.
+
+``s_axis_tready`` is high exactly when all of these hold:
+
+* the core is out of reset, the thermal banks are initialised (INIT_DONE) and
+  memory BIST is not running,
+* a page is being received, or DIE_MASK is not zero,
+* the last word of the page being received has not been accepted, or the page
+  has ended,
+* if a page is active, the cycle is not one of cycles 3 to 66 of a slot (the
+  mapper reads the line buffers then),
+* the next word's column c satisfies c <= f_d + 7 for its die d.
+
+Printing
+--------
+
+Page start
+^^^^^^^^^^
+
+At a decision point where no page is active, a page starts if its column 0 is
+complete for every die in its mask, the banks are initialised and BIST is not
+running. Phase 15 of that column is the *prestart slot*: the mapper, fire
+count, pulse width and estimator of the page's dies run in it, so that F(0),
+its drop count and W(0) of print column 0 are ready. Print column 0 begins at
+the next column. The page is *active* from the decision point of the prestart
+slot until it ends.
+
+Stagger
+^^^^^^^
+
+A die d with stagger s_d (0 to 6; a register value of 7 acts as 6) fires image
+column c in print column c + s_d. At the decision point that begins print
+column P (for P = 0, the one of the prestart slot), for each die in the mask
+the image column c = P - s_d is chosen:
+
+* c < 0, or N is known and c >= N: the die fires blank, and nothing is
+  flagged.
+* otherwise, if column c is complete for the die: the die prints it.
+* otherwise: the die fires blank for print column P, the die's sticky
+  UNDERRUN status bit is set and UNDERRUN_COUNT counts one. While N is not
+  yet known, every missing column counts as an underrun.
+
+Page end
+^^^^^^^^
+
+At the decision point in print column P the page ends if N is known and
+P >= N - 1 + smax, where smax is the largest stagger of a die in the mask.
+Print column P is then the page's last, the mapper does not run in its phase
+15, and the block is idle from the next column. A page whose last column
+arrives late ends at the first decision point after it has arrived.
+
+Fire words
+^^^^^^^^^^
+
+The address-primitive table of die pair j (dies 2j and 2j+1) is a 512 x 32
+memory. The entry of die d, phase k, primitive p is the nibble
+``4(p mod 8) + 3 .. 4(p mod 8)`` of word ``256 (d mod 2) + 16k + p / 8``.
+Writing a for that entry:
+
+* F(k)[p] = bit 16p + a of the die's image column, for a die printing that
+  column, else 0,
+* h(k)[p] = bit 3 of a (the half of the primitive),
+* node n receives a drop in phase k exactly when F(k)[n/2] = 1 and
+  h(k)[n/2] = n mod 2,
+* count(k) is the number of set bits of F(k), 0 to 128.
+
+In slot k the fire outputs of a die drive F(k) and the address k; the mapper
+builds F(k+1), h(k+1) and count(k+1) of the same print column, or F(0) of the
+next one in phase 15.
+
+Fire outputs
+^^^^^^^^^^^^
+
+For die d, ``fire_data[128d+127:128d]`` is F(k) with primitive p on bit
+128d+p, and ``fire_addr[4d+3:4d]`` is k. Both change at the edge that begins a
+slot and hold for the whole slot. They are F(k) and k in every slot of print
+columns 0 to the page's last for a die in the mask, and 0 otherwise (idle, a
+die outside the mask, BIST, reset).
+
+Fire line z of die d is ``fire_line[8d+z]``. With W(k) = (pre, gap, fire) for
+the zone and c the cycle within slot k, the line is 1 exactly when any of
+F(k)[16z .. 16z+15] is set and
+
+* LEAD <= c < LEAD + pre, or
+* LEAD + pre + gap <= c < LEAD + pre + gap + fire.
+
+Because the widths saturate to B, every pulse ends at least TAIL cycles before
+the slot does, and none overlaps a change of address or data.
+
+Thermal estimator
+-----------------
+
+Each die's estimator keeps, for each node n, a temperature T_n and the heat
+H_n of the node's last phase, in word n of the die's thermal bank as
+``{H_n[7:0], T_n[23:0]}``.
+
+Formats
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - unit of one LSB
+   * - T_n
+     - 24-bit unsigned
+     - 2^-16 degree C
+   * - T16, zone mean M, sensor sample, AMBIENT[23:8]
+     - 16-bit unsigned
+     - 2^-8 degree C
+   * - residual R
+     - 16-bit two's complement
+     - 2^-8 degree C
+   * - H_n
+     - 8-bit unsigned
+     - one cycle of pulse width
+   * - C_SELF, C_NBR, C_HEAT, C_RES
+     - 16-bit two's complement
+     - product scaled by 2^-7 into T (below)
+   * - K
+     - 32-bit two's complement
+     - scaled by 2^-7 into T
+   * - widths pre, gap, fire
+     - 9-bit unsigned
+     - one cycle
+
+Step
+^^^^
+
+A step of die d takes the values of every node as they stood at its start.
+With coefficient set s, for each node n:
+
+::
+
+   T16_n = T_n[23:8]
+   L     = T16_(n-1) for n > 0,   else T16_n
+   R'    = T16_(n+1) for n < 255, else T16_n
+   S     = (L + R') >> 1
+   Hin   = H_n in a print step, 0 in an idle step
+   acc   = C_SELF[s]*T16_n + C_NBR[s]*S + C_HEAT[s]*Hin + C_RES[s]*R_d + K[s]
+   dT    = (acc + 64) >>> 7            (floor)
+   T'_n  = min(max(T_n + dT, 0), 2^24 - 1)
+
+The products and the sum are exact (acc needs 36 bits). The step writes
+``{H'_n, T'_n}`` back, where H'_n is the heat of the current phase:
+min(255, pre + fire) of the node's zone in W(k) if the node receives a drop
+in phase k, else 0. An idle step writes H'_n = 0.
+
+Step schedule
+^^^^^^^^^^^^^
+
+A die steps in a slot in one of two ways:
+
+* print step, coefficient set 0, in every slot from its page's prestart slot
+  to phase 15 of the page's last print column, for each die in the mask;
+* idle step, coefficient set 1, in phase 0 of every column for a die that is
+  not printing (between pages, or outside the page's mask).
+
+The heat of phase p is written in slot p and stepped in slot p+1, whose
+temperatures set W(p+2). The widths applied in phase p+2 therefore include
+the heat of every drop fired through phase p, and those of phase p+1 do not
+include phase p.
+
+No step runs before the banks are initialised, nor while BIST runs. The INIT
+command writes ``{0, AMBIENT}`` to every word of every bank in phase 0 of the
+next column in which no page is active, in place of that column's idle step,
+and sets INIT_DONE at the end of that slot.
+
+At L = 8 each die has its own lane, which reads node n of a print step in
+cycle n of the slot. At L = 4 one lane serves a die pair, die 2j in cycles 0 to
+255 and die 2j+1 in cycles 256 to 511. The last node's write-back follows its
+read by at most 8 cycles, and its zone's widths are ready 7 cycles later,
+within the slot.
+
+Residual
+^^^^^^^^
+
+Sensor samples arrive on the ``sns_`` stream, each tagged with its die. The
+latest sample S_d of a die is kept, with a flag that it exists (cleared by core
+reset). At the edge that ends a slot in which die d stepped, R_d is loaded with
+sat16(S_d - M_d), or 0 if the die has no sample yet. S_d is the sample as it
+stands in the slot's last cycle, and M_d is the step's new mean of the die's
+sensor zone (SENSOR_ZONE). R_d is used from the next step. sat16 clamps to
+-32,768 .. 32,767.
+
+Pulse widths
+------------
+
+In every step the pulse-width datapath of the die turns each zone's new mean
+temperature into the widths W(k+1) that fire line z applies in the next slot.
+
+::
+
+   M_z  = (sum of T'16_n over the zone's 32 nodes) >> 5
+   u    = min(max(M_z - CURVE_BASE, 0), 16383)
+   i    = u >> 11,  f = (u >> 3) mod 256
+   y_c  = KNOT[c][i] + floor((KNOT[c][i+1] - KNOT[c][i]) * f / 256)
+   D    = (DROOP * count(k+1)) >> 7
+   pre  = min(y_0, B)
+   gap  = min(y_1, B - pre)
+   fire = min(y_2 + D, B - pre - gap)
+
+Curve 0 is the precursor, curve 1 the gap and curve 2 the fire pulse, each
+with nine 8-bit knots. count(k+1) is the drop count of the fire word that W(k+1)
+will be applied with, so it is 0 in an idle step and in phase 15 of a page's
+last print column. W(k+1) is taken by the fire lines at the edge that begins
+slot k+1.
+
+Register port and resets
+------------------------
+
+The register port runs on ``reg_clk`` (50 MHz), asynchronous to ``clk``. A
+transfer is a four-phase handshake. The requester raises ``reg_req`` with
+``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``
+rises, then lowers ``reg_req``; ``reg_ack`` falls after that. ``reg_rdata`` is
+valid while ``reg_ack`` is high. The core performs each transfer once, at one
+clock edge for a register and when a free cycle of the table port comes for a
+table word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``rst_n`` low
+     - every ``clk`` register to its reset value: page, line-buffer status and
+       INIT_DONE cleared, configuration registers to their reset values, fire
+       outputs 0, ``s_axis_tready`` and ``sns_ready`` low. Memory contents
+       are kept but unusable until INIT. The register port accepts no new
+       request until the core is out of reset.
+   * - ``reg_rst_n`` low
+     - ``reg_ack`` and ``reg_rdata`` to 0. The core goes on printing. A
+       transfer in flight is performed at most once and never acknowledged.
+       The requester shares this reset, so ``reg_req`` is low while
+       ``reg_rst_n`` is low, and a request raised after it is a new one.
+   * - core reset during a transfer
+     - the core's reset reaches the ``reg_clk`` side through a synchroniser,
+       so ``reg_ack`` and ``reg_rdata`` change only on ``reg_clk`` edges. A
+       transfer that had been passed to the core is acknowledged once the
+       core is out of reset, and is not performed again; a read so cut
+       returns 0. A transfer that the core had completed before its reset is
+       acknowledged with its own data.
+
+Both resets assert asynchronously and release through two-stage synchronisers.
+Each must be held low for at least 200 ns (25 ``clk`` and 10 ``reg_clk``
+periods) with both clocks running. That covers the synchronisers of both
+domains, the handover of a cut transfer and the core's pipelines. ``scan_mode``
+holds both internal resets released.
+
+Memory BIST
+-----------
+
+The BIST command starts a March C- test (w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; r0) on every macro port through the macros' BIST pins, in three
+passes: the twelve 512-word macros, then port A of the eight banks, then port
+B. Each macro is quiet for a cycle on each side of a change of its BIST enable.
+The command is refused (CMD_REFUSED) unless no page is active, no word of a
+page has been accepted, no INIT is pending and BIST is not already running;
+a word accepted at the same edge counts. While BIST runs, ``s_axis_tready`` is
+low, no step runs and a table access waits. At the end BIST_DONE is set,
+BIST_RESULT holds one fail bit for each macro port, and INIT_DONE is cleared,
+because BIST destroys every macro's contents. Tables must then be written and
+the banks initialised again. A BIST run takes fewer than 12,000 cycles.
+
+Clocks, gating and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+   * - ``clk``
+     - 8 ns (func, mbist), 40 ns (shift)
+     - 0.25 ns, 0.05 ns
+   * - ``reg_clk``
+     - 20 ns (func, mbist), 40 ns (shift)
+     - 0.6 ns, 0.05 ns
+
+The modes are ``func``, ``shift`` (``scan_en`` and ``scan_mode`` at 1) and
+``mbist`` (the BIST enable register at 1). Root clock gates, one for each unit
+group of each die and one for each shared unit, are enabled by flops in the
+phase sequencer that are set one cycle ahead, with no logic between flop and
+gate. Synthesis adds leaf gates on every register bank with an enable. Clock
+gates take ``scan_en`` as test enable. Every macro enable is a read or a
+write.
+
+Full scan replaces every flop with a scan flop after the floorplan and
+stitches at most 32 chains by placement, with the ``reg_clk`` flops in their
+own chain and no chain ending on a synchroniser's first stage.
+
+Workloads
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - definition
+   * - full load
+     - solid fill (every fire bit set) on all eight dies, sustained at one
+       column each 4,352 cycles
+   * - half-bar
+     - solid fill on four dies (mask 0x0F), the others idle
+   * - idle
+     - no print data; one idle step a column
+
+The figure ``column_cycles`` is the number of cycles between the starts of
+phase 0 of consecutive print columns at the fire outputs, measured over the
+sustained columns of the full-load run.
