@@ -116,7 +116,8 @@ Ports
      - out
      - 1
      - clk
-     - high whenever the core is out of reset
+     - high from the first edge after the core's reset releases (cycle 1
+       of the timebase)
    * - ``sns_data``
      - in
      - 16
