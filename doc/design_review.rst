@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan of the block was reviewed before design work by working concrete
+cases through it, and again after the specification had settled the page and
+register-port rules. Each row is a fault that a case showed, with the fix that
+the specification now carries and the test or run that covers it. Bench runs
+are named by their plusargs (``test=pages``); CI and sign-off run all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Nothing marked a page's end. With staggers 0 and 6, the die with
+       stagger 0 found no image column N at print column N, fired blank and
+       flagged underrun through the gap between pages, so idle was never
+       entered. The die with stagger 6 also flagged underrun for its first
+       six print columns.
+     - serious
+     - ``s_axis_tuser[1]`` marks the last column. A die fires image columns
+       0 to N-1 in print columns s to N-1+s and blank, unflagged, outside
+       them. The page ends after print column N-1+smax, and mask and
+       staggers are taken at the page's first word.
+     - ``test=pages`` (two pages, staggers 0 to 6, a gap: first and last
+       column of every die, no underrun, idle entry);
+       ``test=underrun`` (one late mid-page column is flagged)
+   * - R2
+     - Idle steps reused the per-phase coefficients once a column, a step
+       16 times too short. A die with a 1,000-step time constant kept 75% of
+       its rise over a 10 ms gap instead of about 1%, so the next page began
+       with widths for a far hotter die.
+     - serious
+     - A second coefficient set for column-length steps, with no heat term,
+       for idle steps and for dies outside the mask, changed in the slot
+       that changes the step rate.
+     - ``test=pages`` and ``test=idle`` (temperatures and next-page widths
+       against the model, which carries both sets)
+   * - R3
+     - Only the estimator started one slot before a page, so F(0) of the
+       first column, its drop count and the droop of W(0) were never built,
+       and up to 128 drops a die were lost each page. A fire word held but
+       not cleared after a page also added heat at every idle step.
+     - serious
+     - Mapper, fire count, pulse width and estimator start together in the
+       prestart slot (phase 15 of the column before the page). Fire words,
+       halves and drop count are zero whenever a die is not printing.
+     - ``test=pages`` (phase 0 of each page's first column; idle steps add
+       no heat)
+   * - R4
+     - Row C held a bank, a table and a 60 um gap in each slice, 1,179 um of
+       1,225, which left 45 um channels for about 260 crossing nets.
+     - serious
+     - Tables alternate between rows B and C (pairs 0 and 2 in B, 1 and 3 in
+       C), so each row holds 3,645 um of macros and channels of at least
+       150 um remain.
+     - the floorplan script places macros by query; the CI floorplan check
+       holds channel widths; placement and global route are recorded in
+       runs/
+   * - R5
+     - BIST could start in idle while the stream had already filled line
+       buffers for the next page and an idle step was running. The BIST
+       enable then changed beside live accesses, and March C- overwrote the
+       buffered columns, so the next page printed the test background.
+     - serious
+     - BIST starts only with no page active and no word of a page accepted.
+       It holds ``s_axis_tready`` low and stops the estimator, keeps every
+       macro quiet for a cycle on each side of a BIST enable change, and
+       clears INIT_DONE at its end.
+     - ``test=mbist`` (refused with columns buffered, then run on the RTL
+       and on both netlists; nothing is accepted or stepped until INIT);
+       the wrappers' quiet-cycle assertions
+   * - R6
+     - Broadcast BIST drove both ports of a two-port bank with one address,
+       so both ports wrote one word in a cycle.
+     - minor
+     - The two ports of a bank are tested in separate passes.
+     - the bank wrapper's same-word assertion in every run, ``test=mbist``
+       on RTL and netlists
+   * - R7
+     - A core reset alone, after the core raised its acknowledge, cleared
+       the core's acknowledge and read data while the acknowledge already in
+       the ``reg_clk`` synchroniser still rose, so the requester took the
+       reset value as read data.
+     - minor
+     - The core-side read-data register has no reset, so an acknowledge
+       that is already on its way carries the data of the completed read.
+       A transfer cut before completion is acknowledged after the core is
+       back, not performed again, and reads 0.
+     - ``test=resets`` (each reset alone in each cycle of a register
+       transfer)
+   * - R8
+     - Nothing kept a fire-line pulse clear of the address and data change
+       at the slot boundary, and the width sum had no bound, so a cold die
+       with a full phase could pulse across the change.
+     - minor
+     - Pulses start LEAD cycles after the change and end at least TAIL
+       cycles before the slot ends. Precursor, gap and fire saturate
+       together to the slot less LEAD and TAIL.
+     - every run checks each fire-line cycle against the model;
+       ``test=random`` drives widths into saturation
+   * - R9
+     - The IR target of 2% at 1.25 times full load was never turned into a
+       limit at the full-load workload, so 1.8% at full load (2.25% at 1.25
+       times) would have passed.
+     - minor
+     - The limit is 1.6% at the full-load workload, whose power window
+       covers only the sustained columns.
+     - the sign-off IR check at the full-load workload
+   * - C1
+     - The next page's first word arrived while the current page was still
+       printing its staggered columns. Taking the new mask at that word
+       stopped dies 4 to 7 early, and holding the old mask routed the new
+       page's 256-word columns as 512-word ones.
+     - serious
+     - ``s_axis_tready`` stays low from the acceptance of a page's last word
+       until that page has ended; mask and staggers are then taken at the
+       next page's first word.
+     - ``test=pages`` (second page offered at once, with a different mask)
+   * - C2
+     - With N = 10 and every stagger 0, column 9 completed during print
+       column 12. A sequencer comparing the print column with N-1+smax never
+       matched and printed blanks forever, and column 9's slot was never
+       freed, which blocked BIST and in the end the stream.
+     - serious
+     - A column that completes after its print column has begun is never
+       read and its slot is reused. The page ends at the first decision
+       point where its last column has arrived and print column N-1+smax
+       has passed.
+     - ``test=underrun`` (late last column)
+   * - C3
+     - A write request held through a core reset, after the core had
+       performed it but before the acknowledge reached the requester, was
+       either performed a second time after the reset or never
+       acknowledged.
+     - serious
+     - The ``reg_clk`` side, which core reset does not clear, remembers that
+       the request was passed to the core. After the core reset it
+       acknowledges that request without passing it again.
+     - ``test=resets`` (core reset in each cycle of a write transfer; the
+       written register is checked for a single write)
+   * - C4
+     - A core reset asserted just before a ``reg_clk`` edge cleared the
+       acknowledge and read data asynchronously inside the requester's
+       setup window, which timing cannot see.
+     - minor
+     - Core reset reaches the ``reg_clk`` side only through a synchroniser,
+       and no read-data register is cleared by core reset, so ``reg_ack``
+       and ``reg_rdata`` change only on ``reg_clk`` edges.
+     - the crossings check (no asynchronous clear from ``rst_n`` on a
+       ``reg_clk`` flop); ``test=resets``
