@@ -1,0 +1,77 @@
+export PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = fseq
+export DESIGN_NICKNAME = fseq
+
+# design
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+
+# corners
+export CORNERS = slow fast
+export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# floorplan
+# The outline follows the synthesized area, macros included, as a 4:1 strip.
+export CORE_UTILIZATION = 63
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN = 10
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+
+# pins
+# The floorplan places the pins in their windows. The flow places them again
+# within the same windows once the cells are placed.
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+export PLACE_PINS_ARGS = -corner_avoidance 50 -min_distance 2 -min_distance_in_tracks
+
+# routing layers
+# Signals stay on Metal2 to Metal5, and Metal1 carries pins and rails.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/layers.tcl
+
+# macros
+# Halo and channel are the floorplan's keep-outs around each SRAM.
+export MACRO_PLACE_HALO = 40 40
+export MACRO_CHANNEL = 150
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+
+# scan
+export SCAN_CHAINS = 32
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/grid.tcl
+
+# placement
+export PLACE_DENSITY = 0.72
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
+
+# clock tree
+# Leaves stay within the kit's fanout limit of 8. Skew is bounded because port
+# registers must lie within 300 ps of the mean arrival, and the builder would
+# spend up to a tenth of the period otherwise.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export SKIP_REPORT_METRICS = 1

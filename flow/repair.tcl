@@ -1,0 +1,9 @@
+# port budgets after the tree
+# The constraints are read again with the tree built, so that port delays count
+# from the registers' mean clock arrival before timing is repaired.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
