@@ -297,7 +297,14 @@ Requests that meet
      - used from the cycle after the write; each node of that step may see
        the old or the new value, so these are written between steps
    * - INIT while a page is active or BIST runs
-     - refused, CMD_REFUSED set
+     - refused, CMD_REFUSED set; INIT is accepted while a page is being
+       received but has not started
+   * - INIT and BIST_START in one write
+     - INIT is taken as usual and BIST_START is refused
+   * - a command and the edge that performs it
+     - a CTRL write takes effect one edge after the write is performed;
+       BIST_BUSY rises there, and the BIST controller starts at the next
+       slot boundary so that a step or INIT in progress completes
    * - INIT in idle
      - pending until phase 0 of the next column, INIT_PENDING high; written
        in that slot in place of the idle step
@@ -314,6 +321,15 @@ Requests that meet
      - performed once the port's reset synchroniser has released and any
        acknowledge of the cut transfer has fallen (``reg_req`` is low during
        ``reg_rst_n``, because the requester shares that reset)
+   * - a register transfer near the assertion of ``rst_n``
+     - a transfer passed to the core in the two ``reg_clk`` cycles after
+       ``rst_n`` falls may be cut (acknowledged after the core is back, not
+       performed, a read returns 0); a read completed in about the two
+       ``reg_clk`` cycles before may also return 0. Outside these windows
+       the outcome is exact
+   * - an event at the edge that clears a sticky bit or UNDERRUN_COUNT
+     - the event wins: the bit stays set, and the count restarts from the
+       underruns at that edge
    * - a register request in the first cycle after ``rst_n`` ends
      - held until the core is out of reset, then performed
    * - a stream word in the first cycle after ``rst_n`` ends

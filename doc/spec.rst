@@ -87,9 +87,10 @@ ascending die order. Nozzle 32w+b of a die is bit b of that die's word w.
 first word of a page and ``s_axis_tuser[1]`` the words of a page's last
 column.
 
-The first word accepted while no page is being received opens a page. The die
-mask (DIE_MASK) and the staggers (STAGGER) are taken at that word and hold
-until the page has ended. Words are routed by count: word i of a column goes
+The first word accepted while no page is being received opens a page. The
+staggers (STAGGER) are taken at that word, and the die mask (DIE_MASK) as it
+stood one cycle before it, because ``s_axis_tready`` is a register that
+already depends on the mask. Both hold until the page has ended. Words are routed by count: word i of a column goes
 to the die that is set bit i / 64 of the mask, as its word i mod 64. A column
 has 64 times the number of set mask bits words. The page's last column is the
 one whose last word carries ``s_axis_tuser[1]``, and its column count N is
@@ -161,8 +162,10 @@ Page end
 
 At the decision point in print column P the page ends if N is known and
 P >= N - 1 + smax, where smax is the largest stagger of a die in the mask.
-Print column P is then the page's last, the mapper does not run in its phase
-15, and the block is idle from the next column. A page whose last column
+Print column P is then the page's last. The page ends at that decision point:
+PAGE_ACTIVE falls and the stream may resume there, while phase 15 of column P
+still fires and its estimator still steps. The mapper does not run in that
+phase, and the block is idle from the next column. A page whose last column
 arrives late ends at the first decision point after it has arrived.
 
 Fire words
@@ -329,8 +332,10 @@ Register port and resets
 The register port runs on ``reg_clk`` (50 MHz), asynchronous to ``clk``. A
 transfer is a four-phase handshake. The requester raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``
-rises, then lowers ``reg_req``; ``reg_ack`` falls after that. ``reg_rdata`` is
-valid while ``reg_ack`` is high. The core performs each transfer once, at one
+rises, then lowers ``reg_req``. ``reg_ack`` falls at the first ``reg_clk``
+edge that sees ``reg_req`` low. ``reg_rdata`` is valid while ``reg_ack`` is
+high. It carries the register's value for a read, and the register's value
+before the write for a write. The core performs each transfer once, at one
 clock edge for a register and when a free cycle of the table port comes for a
 table word.
 
@@ -426,3 +431,124 @@ Workloads
 The figure ``column_cycles`` is the number of cycles between the starts of
 phase 0 of consecutive print columns at the fire outputs, measured over the
 sustained columns of the full-load run.
+
+Implementation
+--------------
+
+Lanes and size
+^^^^^^^^^^^^^^
+
+The block is built at eight lanes, because only eight lanes give the 4,352-cycle
+column that defines full load. Synthesis at the slow corner gives the counts
+below (record ``runs/01-synthesis.rst``). The estimator lanes came out smaller
+and the pulse-width datapaths larger than the plan's estimates, and the total is
+within 4% of the planned 112,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - flops
+     - flops behind a clock gate
+   * - 8
+     - 108,435
+     - 19,214
+     - 98.8%
+   * - 4
+     - 85,202
+     -
+     -
+
+Mapper schedule
+^^^^^^^^^^^^^^^
+
+In every slot of an active page, each die's mapper reads line-buffer word w
+of its column in cycle 5+w and table word t in cycle 5+4t (die 2j) or 6+4t
+(die 2j+1). Read data is registered at the macro's pins two cycles after the
+read and moved into a transfer register beside the fire logic one cycle later.
+Two primitives a cycle are built in cycles 8 to 71 (9 to 72 for the second die
+of a pair), so count(k+1) is final by cycle 74. A stream word accepted at the
+end of cycle t is written in cycle t+2. The stream is stalled in cycles 3 to 66,
+so its writes fall outside the reads in cycles 5 to 68, and an assertion in
+the line buffer holds that. Register accesses to a table use the cycles that
+the mapper leaves free.
+
+Estimator and width pipeline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Node n is read in cycle n and its data arrive two cycles later. Each 16 x 16
+product is split into two 16 x 8 halves in one stage and summed in the next,
+and the write-back of node n and its entry on the node stream to the pulse
+width follow in cycle n+7. The last node (255) is therefore written in cycle
+262, one cycle inside the budget of 8. Zones wait for count(k+1) from cycle 80
+and then pass five stages of curves, droop and saturation. The widths of the
+last zone are complete in cycle 268, within the slot's 16 spare cycles (the
+budget ends at cycle 271). At four lanes the second die runs 256 cycles later,
+with the same margins.
+
+SRAM access budget
+^^^^^^^^^^^^^^^^^^
+
+The 512 x 32 macros take 6.4 ns and the 256 x 32 banks 5.3 ns from clock to
+read data at the slow corner, of the 8 ns period. Read data is therefore
+captured by a register at the macro's pins with no logic in front of it, and
+the capture register loads only after a read. The macros are clocked from the
+same root-gated clock as their capture registers, so the macro clock is not
+later than the capture clock.
+
+Clock gating
+^^^^^^^^^^^^
+
+Each die pair has root gates for the mapper of each die, the table, each lane,
+the pulse width of each die and the fire outputs of each die; the stream input
+and the BIST controller have their own. That is 38 root gates at eight lanes.
+Their enables come from flops in the phase sequencer, set one cycle ahead, and
+the layout places each flop beside its gate. Synthesis adds leaf gates on the
+register banks with an enable. While BIST runs, every gate in front of a
+memory is open.
+
+Floorplan
+^^^^^^^^^
+
+The core is a 4:1 strip sized from the synthesized area at 63% utilization.
+The macros cover 1.726 mm2 (twelve 416.6 x 191.3 um and eight 702.8 x 137.0
+um) and the cells 1.872 mm2, so the core is 5.69 mm2, 4,779 x 1,191 um. The
+strip is cut into four die-pair slices of about 1,195 um, pair 0 at the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, north to south
+     - contents
+   * - A
+     - line buffers of both dies of each pair, pins facing south
+   * - band A
+     - line-buffer control and read capture; stream and configuration buses
+   * - B
+     - bank of die 2j, pins facing south; tables of pairs 0 and 2
+   * - band B
+     - the thermal lanes and the heat write path
+   * - C
+     - bank of die 2j+1, mirrored with pins facing north; tables of pairs 1
+       and 3
+   * - band C
+     - fire build, fire count, pulse width and fire outputs of each die, above
+       its own pins
+
+Tables alternate between rows B and C, so each of these rows holds 3,645 um of
+macros and the channels between slices are 254 um wide in rows B and C and
+302 um in row A. Every macro has a 40 um halo. The shared units sit at the
+north centre beside their pins, and the sensor input at the south centre.
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
+horizontal straps that cross every macro and join its Metal4 supply pins, and
+TopMetal1 vertical straps. Each rail enters through six TopMetal1 pins, three
+on each long edge at about W/6, W/2 and 5W/6. TopMetal2 is left to the chip.
+
+Scan
+^^^^
+
+Every flop is replaced by a scan flop after the floorplan and the chains are
+stitched by placement into 32 chains. Chains 0 to 30 hold the ``clk`` flops,
+616 to 618 each, and chain 31 the 89 ``reg_clk`` flops. No chain ends on a
+synchroniser's first stage.
