@@ -29,7 +29,7 @@ module pulse_width #(
 
     // zone sums
     reg [20:0]  zone_sum;
-    reg [127:0] zone_mean;
+    wire [127:0] zone_mean;
     reg [7:0]   zone_waiting;
     reg [2:0]   next_zone;
     reg [15:0]  sensor_mean_q;
@@ -47,15 +47,12 @@ module pulse_width #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             zone_sum <= 21'd0;
-            zone_mean <= 128'd0;
             zone_waiting <= 8'd0;
             next_zone <= 3'd0;
             sensor_mean_q <= 16'd0;
         end else begin
             if (node_valid)
                 zone_sum <= zone_total;
-            if (zone_done)
-                zone_mean[16*node_zone +: 16] <= zone_total[20:5];
             if (zone_done & (node_zone == sensor_zone))
                 sensor_mean_q <= zone_total[20:5];
             zone_waiting <= (zone_waiting | done_mask) & ~start_mask;
@@ -63,6 +60,27 @@ module pulse_width #(
                 next_zone <= next_zone + 3'd1;
         end
     end
+
+    // zone means
+    // Each zone has its own register with a decoded enable. A write through a
+    // variable part-select comes out of Yosys as a shift with a negative
+    // offset, which Verilator reads wrongly.
+    genvar z;
+
+    generate
+        for (z = 0; z < 8; z = z + 1) begin : g_mean
+            reg [15:0] mean_q;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    mean_q <= 16'd0;
+                else if (zone_done & (node_zone == z))
+                    mean_q <= zone_total[20:5];
+            end
+
+            assign zone_mean[16*z +: 16] = mean_q;
+        end
+    endgenerate
 
     // droop from the next drop count, multiply split over two stages
     reg [11:0] droop_low;
@@ -223,14 +241,22 @@ module pulse_width #(
     wire [9:0] fire = (limit_fire < limit_rest) ? limit_fire : limit_rest;
 
     // widths of the next slot
-    reg [215:0] widths;
+    wire [215:0] widths;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            widths <= 216'd0;
-        else if (limit_valid)
-            widths[27*limit_zone +: 27] <= {limit_pre, limit_gap, fire[8:0]};
-    end
+    generate
+        for (z = 0; z < 8; z = z + 1) begin : g_width
+            reg [26:0] width_q;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    width_q <= 27'd0;
+                else if (limit_valid & (limit_zone == z))
+                    width_q <= {limit_pre, limit_gap, fire[8:0]};
+            end
+
+            assign widths[27*z +: 27] = width_q;
+        end
+    endgenerate
 
     assign w_next = widths;
     assign sensor_mean = sensor_mean_q;

@@ -103,12 +103,14 @@ module sram_sp_512x32 (
     !mem_men || mem_wen || mem_ren)
     else $error("%m: macro enabled without a read or write");
 
+  // An unknown past BIST enable counts as no change, because the first ticks
+  // of a gated clock after reset have no history in four-state simulation.
   quiet_at_change: assert property (@(posedge clk) disable iff (!rst_n)
-    bist_en == $past(bist_en) || (!any_enable && !$past(any_enable)))
+    (^$past(bist_en)) === 1'bx || bist_en == $past(bist_en) || (!any_enable && !$past(any_enable)))
     else $error("%m: macro enabled next to a change of BIST enable");
 
   quiet_after_change: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(bist_en) == $past(bist_en, 2) || !any_enable)
+    (^{$past(bist_en), $past(bist_en, 2)}) === 1'bx || $past(bist_en) == $past(bist_en, 2) || !any_enable)
     else $error("%m: macro enabled in the cycle after a change of BIST enable");
 
 endmodule

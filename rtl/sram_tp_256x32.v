@@ -167,20 +167,22 @@ module sram_tp_256x32 (
     !b_men || b_me)
     else $error("%m: port B enabled without a write");
 
+  // An unknown past BIST enable counts as no change, because the first ticks
+  // of a gated clock after reset have no history in four-state simulation.
   a_quiet_at_change: assert property (@(posedge clk) disable iff (!rst_n)
-    bist_en_a == $past(bist_en_a) || !(a_enable_any || $past(a_enable_any)))
+    (^$past(bist_en_a)) === 1'bx || bist_en_a == $past(bist_en_a) || !(a_enable_any || $past(a_enable_any)))
     else $error("%m: port A enabled next to a change of its BIST enable");
 
   a_quiet_after_change: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(bist_en_a) == $past(bist_en_a, 2) || !a_enable_any)
+    (^{$past(bist_en_a), $past(bist_en_a, 2)}) === 1'bx || $past(bist_en_a) == $past(bist_en_a, 2) || !a_enable_any)
     else $error("%m: port A enabled in the cycle after a change of its BIST enable");
 
   b_quiet_at_change: assert property (@(posedge clk) disable iff (!rst_n)
-    bist_en_b == $past(bist_en_b) || !(b_enable_any || $past(b_enable_any)))
+    (^$past(bist_en_b)) === 1'bx || bist_en_b == $past(bist_en_b) || !(b_enable_any || $past(b_enable_any)))
     else $error("%m: port B enabled next to a change of its BIST enable");
 
   b_quiet_after_change: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(bist_en_b) == $past(bist_en_b, 2) || !b_enable_any)
+    (^{$past(bist_en_b), $past(bist_en_b, 2)}) === 1'bx || $past(bist_en_b) == $past(bist_en_b, 2) || !b_enable_any)
     else $error("%m: port B enabled in the cycle after a change of its BIST enable");
 
 endmodule
