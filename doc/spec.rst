@@ -381,8 +381,11 @@ page has been accepted, no INIT is pending and BIST is not already running;
 a word accepted at the same edge counts. While BIST runs, ``s_axis_tready`` is
 low, no step runs and a table access waits. At the end BIST_DONE is set,
 BIST_RESULT holds one fail bit for each macro port, and INIT_DONE is cleared,
-because BIST destroys every macro's contents. Tables must then be written and
-the banks initialised again. A BIST run takes fewer than 12,000 cycles.
+because BIST destroys every macro's contents. March C- ends by reading zeros,
+so every word of every macro is 0 when BIST ends. Tables must then be written
+and the banks initialised again. March C- makes ten accesses a word, so a BIST
+run takes at least 10,240 cycles (5,120 for the 512-word macros and 2,560 for
+each bank port), and it takes fewer than 12,000.
 
 Clocks, gating and test
 -----------------------
