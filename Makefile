@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route picture check check-case clean
+.PHONY: all synth floorplan place cts route final layout-picture picture check check-case clean
 all: place picture check
 
 synth:
@@ -50,7 +50,21 @@ cts: place
 	$(call stage,cts,$(KEYS)/place $(FLOW_CONFIG) flow/repair.tcl,$(RESULTS)/4_cts.odb,$(FLOW_MAKE) do-cts)
 
 route: cts
-	$(call stage,route,$(KEYS)/cts $(FLOW_CONFIG),$(RESULTS)/5_route.odb,$(FLOW_MAKE) do-route)
+	$(call stage,route,$(KEYS)/cts $(FLOW_CONFIG) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/route_repair.tcl flow/via_resistance.tcl \
+	  flow/slow_rules.tcl,$(RESULTS)/5_route.odb,$(FLOW_MAKE) do-route)
+
+# The merged GDS gets the block's pin shapes on the drawing datatype too, which
+# the kit's DRC reads.
+final: route
+	$(call stage,final,$(KEYS)/route $(FLOW_CONFIG) flow/via_resistance.tcl flow/final_timing.tcl \
+	  scripts/clock_report.tcl flow/gds_pins.py,$(RESULTS)/6_final.gds,\
+	  $(FLOW_MAKE) do-finish && $(FLOW_MAKE) do-gds && \
+	  klayout -b -rd source=$(RESULTS)/6_1_merged.gds -rd target=$(RESULTS)/6_final.gds -r flow/gds_pins.py > $(BUILD)/gds_pins.log 2>&1)
+
+layout-picture: final
+	$(call stage,layout-picture,$(KEYS)/final flow/picture.tcl,doc/layout.png,\
+	  LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  timeout 900 openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/layout_picture.log 2>&1)
 
 picture: place
 	$(call stage,picture,$(KEYS)/place flow/picture.tcl,$(BUILD)/place.png,\
@@ -73,3 +87,83 @@ check-case:
 
 clean:
 	rm -rf $(BUILD)/*
+
+SIGNOFF_RUN = signoff run signoff/fseq.toml -j $(THREADS)
+ROUTE_CHECKS = $(BUILD)/route_checks
+ROUTE_DRC = $(BUILD)/reports/ihp-sg13g2/$(TOP)/base/5_route_drc.rpt
+ROUTE_CASE = tests/cases/route_reports
+
+# Each step runs even where an earlier one failed, and the last line counts them.
+# $(call steps,STEPS)
+define steps
+	@passed=0; failed=0; failures=""; \
+	for step in $(1); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "steps: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: ci signoff signoff-sources signoff-full route-reports check-route check-route-case equivalence equivalence-case early \
+  feed-points check-feed-points
+
+# The steps of the flow run once, in order, so the checks after them take
+# their results as built.
+ci:
+	$(call steps,signoff-sources route check-route check-route-case equivalence early check check-case check-feed-points)
+
+signoff:
+	$(call steps,final signoff-full check-route equivalence check check-feed-points)
+
+signoff-sources:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+signoff-full:
+	$(SIGNOFF_RUN) --out build/signoff-full
+
+# routed layout
+route-reports:
+	@mkdir -p $(ROUTE_CHECKS)
+	LAYOUT_DATABASE=$(RESULTS)/5_route.odb ROUTE_REPORTS=$(ROUTE_CHECKS) ROUTE_NETLIST=$(ROUTE_CHECKS)/5_route.v \
+	  SDC_FILE=constraints/func.sdc $(LAYOUT_SCRIPT) scripts/route_reports.tcl > $(ROUTE_CHECKS)/session.log 2>&1 \
+	  || { tail -20 $(ROUTE_CHECKS)/session.log; false; }
+
+check-route: route-reports
+	tclsh scripts/check_route.tcl $(ROUTE_CHECKS) $(ROUTE_DRC) signoff/pending
+
+# The bad reports must fail every item but placement and the grid.
+check-route-case:
+	@mkdir -p $(BUILD)
+	@if tclsh scripts/check_route.tcl $(ROUTE_CASE) $(ROUTE_CASE)/route_drc.rpt $(ROUTE_CASE)/pending > $(BUILD)/check_route_case.log; then \
+	  echo "the route check passed $(ROUTE_CASE)"; false; fi
+	@for item in constraints/unmatched constraints/check_setup macros/legal supplies/pins routing/unrouted routing/drc timing/setup timing/hold; do \
+	  grep -q "^FAIL  $$item:" $(BUILD)/check_route_case.log || { echo "$(ROUTE_CASE) did not fail $$item"; false; }; \
+	done
+	@echo "$(ROUTE_CASE) fails as it should"
+
+equivalence: route-reports
+	$(EQUIVALENCE) $(ROUTE_CHECKS)/5_route.v $(BUILD)/synth build/equivalence $(THREADS) $(RTL)
+
+# One AND turned into an OR must be found. This takes about six minutes, so it
+# stays out of CI.
+equivalence-case:
+	@mkdir -p $(BUILD)/equivalence_case
+	awk -f tests/cases/equivalence_swap.awk $(ROUTE_CHECKS)/5_route.v > $(BUILD)/equivalence_case/5_route.v
+	@if $(EQUIVALENCE) $(BUILD)/equivalence_case/5_route.v $(BUILD)/synth build/equivalence_case $(THREADS) $(RTL); then \
+	  echo "the equivalence check passed a netlist with a swapped gate"; false; \
+	else echo "the netlist with a swapped gate fails as it should"; fi
+
+early:
+	$(SIGNOFF_RUN) --early $(RESULTS)/3_place.def --out build/signoff-early
+
+# power feed points of the sign-off, from the placed layout's supply pins
+feed-points:
+	tclsh scripts/feed_points.tcl $(RESULTS)/3_place.def signoff/fseq.sources.toml
+
+check-feed-points:
+	@mkdir -p $(BUILD)
+	tclsh scripts/feed_points.tcl $(RESULTS)/3_place.def $(BUILD)/fseq.sources.toml
+	@diff signoff/fseq.sources.toml $(BUILD)/fseq.sources.toml \
+	  || { echo "signoff/fseq.sources.toml differs from the layout's pins: run make feed-points"; false; }

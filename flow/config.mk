@@ -75,3 +75,15 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export SKIP_REPORT_METRICS = 1
+
+# fill
+# Fill cells alone, because the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# final report
+# Extraction takes the LEF's cut resistance, and timing reads each corner's own
+# parasitics. The static drop is left to sign-off, which feeds the grid at its pins.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/via_resistance.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

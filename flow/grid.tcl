@@ -46,6 +46,21 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
 }
 
+# A macro strap is stretched past the macro's edge to take the whole of a
+# TopMetal1 strap that overhangs that edge, by up to the 6 um width of TopMetal1.
+# The straps along the strip therefore also stop the widest Metal5 spacing
+# (0.6 um) short of every macro strap. Cut at the macro alone, one ended 0.2 um
+# from a macro strap of the other net.
+set spacing [expr {int(0.6 * [$block getDbUnitsPerMicron])}]
+set macro_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $metal5} { lappend macro_straps $box }
+    }
+  }
+}
+
 foreach net_name {VDD VSS} first_edge {1 6} {
   set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   for {set y [expr {[$core yMin] + $first_edge * $row_height}]} {$y + $strap_width / 2 < [$core yMax]} {incr y [expr {10 * $row_height}]} {
@@ -55,6 +70,11 @@ foreach net_name {VDD VSS} first_edge {1 6} {
     foreach box $macros {
       if {[$box yMin] - $clearance < $high && [$box yMax] + $clearance > $low} {
         lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+      }
+    }
+    foreach box $macro_straps {
+      if {[$box yMin] - $spacing < $high && [$box yMax] + $spacing > $low} {
+        lappend blocked [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
       }
     }
     set x [$core xMin]

@@ -71,6 +71,13 @@ foreach row $rows {
     foreach inst $group { set width [expr {$width + [master_width $inst]}] }
     set x [expr {$left + ($slice_index + 0.5) * $slice - $width / 2.0}]
     set x [expr {min(max($x, $left), $right - $width)}]
+
+    # The line buffers of the end slices stand against the core's edge. Centred,
+    # pair 0's left a corner beside the edge that only band A reaches, since row B
+    # fills slice 0 to the edge, and the placer filled it with lane and read
+    # capture logic a macro away from its bank.
+    if {$row eq "A" && $slice_index == 0} { set x $left }
+    if {$row eq "A" && $slice_index == 3} { set x [expr {$right - $width}] }
     lappend edges($row) [list $x [expr {$x + $width}]]
     foreach inst $group {
       set w [master_width $inst]

@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is in ns at
+the slow corner for setup and the fast corner for hold, with 5% OCV and the
+specification's uncertainty. Area is the cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (mm2)
+   * - ``01-synthesis.rst``
+     - ``d2751d9``
+     - synthesis
+     - -1.28 (ideal)
+     - -462.7 (ideal)
+     -
+     -
+     -
+     - 1.872
+   * - ``02-first-route.rst``
+     - ``599c65b``
+     - detailed routing
+     - -1.674
+     - -24.99
+     - +0.022
+     - 4.4% of the die
+     - 5
+     - 2.419
+   * - ``03-closure.rst``
+     - ``369ba1a`` and work tree
+     - GDS
+     - +0.106
+     - 0
+     - +0.059
+     - 0.3% of the die
+     - 0
+     - 2.433
