@@ -177,6 +177,10 @@ module fseq_model #(
 
   // core reset
   task automatic core_reset();
+    if (bist_busy)
+      for (int j = 0; j < 4; j++)
+        for (int w = 0; w < 512; w++)
+          table_known[j][w] = 0;
     sync_first = 1'b0;
     sync_second = 1'b0;
     core_running = 1'b0;
@@ -542,11 +546,15 @@ module fseq_model #(
     update_outputs();
 
   // register map, as the core performs a transfer
+  // March C- leaves every word at 0, and a table access waits for the end of
+  // BIST, so the tables are cleared when it starts.
   task automatic start_bist();
     bist_busy = 1'b1;
     for (int j = 0; j < 4; j++)
-      for (int w = 0; w < 512; w++)
-        table_known[j][w] = 0;
+      for (int w = 0; w < 512; w++) begin
+        prim_table[j][w] = '0;
+        table_known[j][w] = 1;
+      end
   endtask
 
   task automatic bist_finished();

@@ -243,6 +243,8 @@ module fseq_tb;
         fail("reg_ack rose without a request");
       if (!reg_ack && ack_before && req_at_edge)
         fail("reg_ack fell while the request was held");
+      if (reg_ack && ack_before && !req_at_edge)
+        fail("reg_ack stayed high at an edge that saw reg_req low");
       if (reg_ack && ack_before && reg_rdata !== rdata_before)
         fail("reg_rdata changed while reg_ack was high");
     end
@@ -289,6 +291,10 @@ module fseq_tb;
       note_window();
 
   realtime ack_time;
+  longint request_cycle;
+  longint ack_cycle;
+  longint request_slot_end;
+  longint ack_slot_end;
 
   // Every transfer runs in the one register server below, so that each call
   // site stays small.
@@ -421,6 +427,8 @@ module fseq_tb;
       reg_wdata = item.data;
       request = 1'b1;
       start = $realtime;
+      request_cycle = clk_count;
+      request_slot_end = clk_count + SLOT - model.cycle;
       access_acked = 0;
       access_rdata = '0;
       forever begin
@@ -431,6 +439,8 @@ module fseq_tb;
           access_acked = 1;
           access_rdata = reg_rdata;
           ack_time = $realtime;
+          ack_cycle = clk_count;
+          ack_slot_end = clk_count + SLOT - model.cycle;
           break;
         end
         if ($realtime - start > item.timeout_ns) begin
@@ -438,7 +448,6 @@ module fseq_tb;
           break;
         end
       end
-      request = 1'b0;
       window_open = 0;
 
       if (trace)
@@ -463,14 +472,16 @@ module fseq_tb;
       end
       relax_ready = 0;
 
-      start = $realtime;
-      while (reg_ack && reg_rst_n) begin
+      // A requester may hold reg_req past the acknowledge, so the bench holds
+      // it for 0 to 2 further reg_clk cycles in turn.
+      for (int i = 0; i < accesses_done % 3 && access_acked && reg_rst_n; i++)
         @(negedge reg_clk);
-        if ($realtime - start > item.timeout_ns) begin
-          fail("reg_ack held after the request fell");
-          break;
-        end
-      end
+      request = 1'b0;
+
+      // the port monitor flags an acknowledge that outlives the request
+      start = $realtime;
+      while (reg_ack && reg_rst_n && $realtime - start < item.timeout_ns)
+        @(negedge reg_clk);
       accesses_done++;
       -> access_finished;
     end
@@ -1276,9 +1287,71 @@ module fseq_tb;
       fail($sformatf("STATUS during BIST is %h", data));
   endtask
 
+  // BIST starts at the end of the slot in which its command is performed, so
+  // the command goes out early in a slot to fix that start.
+  longint bist_start;
+  int bist_least = 10240;
+  int bist_most = 12000;
+  int table_samples = 64;
+
+  task automatic start_bist_run();
+    while (!(model.phase >= 1 && model.phase <= 12 && model.cycle >= 16 && model.cycle < 32))
+      @(negedge clk);
+    reg_write(CTRL, 32'h2);
+    bist_start = ack_slot_end;
+    if (request_slot_end != ack_slot_end || ack_slot_end - ack_cycle < 2)
+      fail("bench schedule: BIST command not performed inside one slot");
+  endtask
+
+  // Every STATUS read acknowledged before the least length has passed must
+  // find BIST running. A margin of four cycles covers the edge that performs
+  // the read.
+  task automatic expect_bist_running();
+    logic [31:0] data;
+    bit acked;
+    longint limit;
+    longint last_busy;
+    limit = bist_start + bist_least - 4;
+    last_busy = -1;
+    wait_cycles(int'(limit - 160 - clk_count));
+    while (clk_count + 40 < limit) begin
+      reg_transfer(0, STATUS, '0, data, acked);
+      if (!acked)
+        fail("STATUS read during BIST not acknowledged");
+      else if (ack_cycle >= limit)
+        fail("bench schedule: STATUS read acknowledged after the least BIST length");
+      else if (!data[2])
+        fail($sformatf("BIST ended within %0d cycles of its start, fewer than %0d", ack_cycle - bist_start, bist_least));
+      else
+        last_busy = ack_cycle - bist_start;
+    end
+
+    // the end itself, for the record
+    data = 32'h4;
+    while (data[2] && clk_count + 40 < bist_start + bist_most)
+      reg_transfer(0, STATUS, '0, data, acked);
+    $display("BIST running %0d cycles after its start, %s", last_busy,
+             data[2] ? "not ended before the longest length" :
+             $sformatf("ended within %0d", request_cycle - bist_start));
+  endtask
+
+  task automatic expect_bist_ended();
+    bit done;
+    wait_cycles(int'(bist_start + bist_most - clk_count));
+    bist_status(done);
+    if (request_cycle < bist_start + bist_most)
+      fail("bench schedule: STATUS read before the longest BIST length");
+    else if (!done)
+      fail($sformatf("BIST still running %0d cycles after its start", request_cycle - bist_start));
+  endtask
+
+  task automatic check_tables_cleared();
+    for (int j = 0; j < die_count / 2; j++)
+      for (int i = 0; i < table_samples; i++)
+        reg_check(TABLE + 12'(512 * j + 8 * i + (i + 3 * j) % 8));
+  endtask
+
   task automatic test_bist();
-    longint started;
-    longint ended;
     bit done;
     watchdog_ns = 2.0e6;
     bring_up(4'b0011, TABLE_SPREAD);
@@ -1317,21 +1390,28 @@ module fseq_tb;
 
     // BIST run, with the stream stalled and a table write waiting
     set_page(8'h03, 24'o10);
-    wait_quiet();
-    reg_write(CTRL, 32'h2);
-    started = clk_count;
+    start_bist_run();
     reg_check(STATUS);
     queue_page(8'h03, 2, FILL_RANDOM, 500);
     reg_write(TABLE + 12'd5, 32'h89AB_CDEF, 200000.0);
-    ended = clk_count;
     bist_status(done);
     if (!done)
       fail("a table write during BIST was acknowledged before BIST ended");
-    $display("BIST ended within %0d cycles of its command", ended - started);
-    if (ended - started >= 12000 + 100)
-      fail("BIST took 12,000 cycles or more");
     reg_check(BIST_RESULT);
     reg_check(TABLE + 12'd5);
+
+    // tables read 0 before they are written again
+    check_tables_cleared();
+
+    // a second run, timed from its start
+    wait_quiet();
+    reg_write(STATUS, 32'h8);
+    start_bist_run();
+    reg_check(STATUS);
+    expect_bist_running();
+    expect_bist_ended();
+    reg_check(BIST_RESULT);
+    check_tables_cleared();
 
     // nothing prints or steps until the tables and banks are loaded again
     wait_columns(3);
