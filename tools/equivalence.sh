@@ -8,7 +8,6 @@ out_dir=$3
 threads=$4
 shift 4
 rtl=("$@")
-root=$PWD
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder
 mkdir -p "$out_dir"
@@ -26,8 +25,9 @@ libs=(
 # reference from the RTL, without the scan outputs that the layout drives
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
-(cd "$root" && gatesyn ref --top fseq "${lib_args[@]}" --remove-port scan_out \
-  -o "$out/in/ref.v" --findings "$out/in/findings.txt" "${rtl[@]}") > "$out/ref.log" 2>&1
+gatesyn ref --top fseq "${lib_args[@]}" --remove-port scan_out \
+  -o "$out/in/ref.v" --findings "$out/in/findings.txt" "${rtl[@]}" > "$out/ref.log" 2>&1 \
+  || { tail -20 "$out/ref.log"; exit 4; }
 
 # netlist copy without the scan outputs
 # The chains end on scan_out through assigns from their buffers, so the port, its
@@ -40,14 +40,9 @@ awk '
 ' "$netlist" > "$out/in/netlist.v"
 if grep -qw "scan_out" "$out/in/netlist.v"; then
   echo "the netlist still names scan_out after its removal" >&2
-  exit 1
+  exit 5
 fi
 cp -r "$hints" "$out/in/hints"
-
-# x in the RTL
-# Where the reference holds x, any value of the netlist may stand for it.
-golden_x=free
-if grep -qE "^(x|undriven|full_case|parallel_case)\b" "$out/in/findings.txt"; then golden_x=dont_care; fi
 
 # job
 lib_list=$(printf "'%s', " "${libs[@]}")
@@ -59,7 +54,7 @@ verilog_design1_top: fseq
 verilog_design2_top: fseq
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: [clk, reg_clk]
 control_rule: off
