@@ -106,16 +106,16 @@ define steps
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: ci signoff signoff-sources signoff-full route-reports check-route check-route-case equivalence equivalence-case early \
-  feed-points check-feed-points
+.PHONY: ci signoff signoff-sources signoff-full route-reports check-route check-route-case equivalence equivalence-final \
+  equivalence-case early feed-points check-feed-points
 
-# The steps of the flow run once, in order, so the checks after them take
-# their results as built.
+# The flow's steps run once, in order, and the checks after them read what they
+# built.
 ci:
 	$(call steps,signoff-sources route check-route check-route-case equivalence early check check-case check-feed-points)
 
-signoff:
-	$(call steps,final signoff-full check-route equivalence check check-feed-points)
+signoff: final
+	$(call steps,signoff-full check-route equivalence-final check check-feed-points)
 
 signoff-sources:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
@@ -125,7 +125,7 @@ signoff-full:
 
 # routed layout
 route-reports:
-	@mkdir -p $(ROUTE_CHECKS)
+	@rm -rf $(ROUTE_CHECKS) && mkdir -p $(ROUTE_CHECKS)
 	LAYOUT_DATABASE=$(RESULTS)/5_route.odb ROUTE_REPORTS=$(ROUTE_CHECKS) ROUTE_NETLIST=$(ROUTE_CHECKS)/5_route.v \
 	  SDC_FILE=constraints/func.sdc $(LAYOUT_SCRIPT) scripts/route_reports.tcl > $(ROUTE_CHECKS)/session.log 2>&1 \
 	  || { tail -20 $(ROUTE_CHECKS)/session.log; false; }
@@ -145,6 +145,9 @@ check-route-case:
 
 equivalence: route-reports
 	$(EQUIVALENCE) $(ROUTE_CHECKS)/5_route.v $(BUILD)/synth build/equivalence $(THREADS) $(RTL)
+
+equivalence-final:
+	$(EQUIVALENCE) $(RESULTS)/6_final.v $(BUILD)/synth build/equivalence_final $(THREADS) $(RTL)
 
 # One AND turned into an OR must be found. This takes about six minutes, so it
 # stays out of CI.
