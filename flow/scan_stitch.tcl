@@ -112,28 +112,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # The output port leaves its tie for a net of its own, driven through a buffer
-  # from the last Q.
+  # The output port leaves its constant driver, a tie or a buffer from a tie,
+  # for a net of its own that carries the port's name, driven through a buffer
+  # from the last Q. The constant driver goes too, once nothing else reads it.
   set scan_out [$block findBTerm scan_out\[$chain\]]
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  if {$old_net ne "NULL"} {
-    foreach iterm [$old_net getITerms] {
-      set driver [$iterm getInst]
-      if {[string match sg13g2_tie* [[$driver getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} { odb::dbNet_destroy $old_net }
+  while {$old_net ne "NULL" && ![llength [$old_net getBTerms]] && [llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} break
+    set next "NULL"
+    if {[string match sg13g2_buf_* $master]} { set next [[$driver findITerm A] getNet] }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next
   }
   set out_net [$block findNet scan_out\[$chain\]]
-  if {$out_net eq "NULL"} {
-    set out_net [odb::dbNet_create $block scan_out\[$chain\]]
-  } elseif {[llength [$out_net getITerms]]} {
-    set out_net [odb::dbNet_create $block scan_out_port\[$chain\]]
+  if {$out_net ne "NULL"} {
+    $out_net rename scan_out_tie_$chain
   }
+  set out_net [odb::dbNet_create $block scan_out\[$chain\]]
   $scan_out connect $out_net
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer\[$chain\]]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $out_net
   $buffer setLocation {*}[[lindex $flops end] getLocation]
