@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route final layout-picture picture check check-case clean
+.PHONY: all synth floorplan place placed-timing cts route final layout-picture picture check check-case clean
 all: place picture check
 
 synth:
@@ -65,6 +65,11 @@ layout-picture: final
 	$(call stage,layout-picture,$(KEYS)/final flow/picture.tcl,doc/layout.png,\
 	  LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  timeout 900 openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/layout_picture.log 2>&1)
+
+# slack of the placed layout, wires estimated from placement
+placed-timing: place
+	LAYOUT_DATABASE=$(RESULTS)/3_place.odb $(LAYOUT_SCRIPT) scripts/placed_timing.tcl > $(BUILD)/placed_timing.log 2>&1
+	@grep "^placed setup" $(BUILD)/placed_timing.log
 
 picture: place
 	$(call stage,picture,$(KEYS)/place flow/picture.tcl,$(BUILD)/place.png,\
@@ -115,7 +120,7 @@ ci:
 	$(call steps,signoff-sources route check-route check-route-case equivalence early check check-case check-feed-points)
 
 signoff: final
-	$(call steps,signoff-full check-route equivalence-final check check-feed-points)
+	$(call steps,signoff-full check-route equivalence-final check check-feed-points $(CHECKS_TARGETS) $(CHECKS_CASES))
 
 signoff-sources:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
@@ -170,3 +175,6 @@ check-feed-points:
 	tclsh scripts/feed_points.tcl $(RESULTS)/3_place.def $(BUILD)/fseq.sources.toml
 	@diff signoff/fseq.sources.toml $(BUILD)/fseq.sources.toml \
 	  || { echo "signoff/fseq.sources.toml differs from the layout's pins: run make feed-points"; false; }
+
+# the project's own checks of the final layout
+include scripts/checks.mk

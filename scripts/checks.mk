@@ -1,0 +1,128 @@
+THREADS ?= 8
+TOOLS_DIR ?= tools
+
+# The including Makefile keeps its own default goal.
+CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+CHECKS = build/checks
+BUILD ?= build/pnr
+CHECKS_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/base
+CHECKS_NETLIST = $(CHECKS_LAYOUT)/6_final.v
+CHECKS_SIM = NETLIST_SIM=$(TOOLS_DIR)/netlist_sim.sh
+
+CHECKS_TARGETS = check-scan check-unknown check-gating check-outline check-power check-topmetal2
+CHECKS_CASES = check-scan-case check-unknown-case check-gating-case check-outline-case check-power-case \
+  check-topmetal2-case
+
+.PHONY: checks checks-cases $(CHECKS_TARGETS) $(CHECKS_CASES)
+
+checks: $(CHECKS_TARGETS)
+
+checks-cases: $(CHECKS_CASES)
+
+# scan shift through every chain
+check-scan:
+	$(CHECKS_SIM) scripts/check_scan.sh $(CHECKS_NETLIST) $(CHECKS)/scan $(THREADS)
+
+# One scan flop without its scan enable must break its chain.
+check-scan-case:
+	@mkdir -p $(CHECKS)/scan_case
+	awk -f tests/cases/scan_enable_cut.awk $(CHECKS_NETLIST) > $(CHECKS)/scan_case/6_final.v
+	@if $(CHECKS_SIM) scripts/check_scan.sh $(CHECKS)/scan_case/6_final.v $(CHECKS)/scan_case $(THREADS) > $(CHECKS)/scan_case.log; then \
+	  echo "the scan check passed a flop without its scan enable"; false; fi
+	@grep -q "^FAIL  scan/shift:" $(CHECKS)/scan_case.log
+	@echo "tests/cases/scan_enable_cut.awk fails as it should"
+
+# control outputs after reset, in four states
+check-unknown:
+	$(CHECKS_SIM) scripts/check_unknown.sh $(CHECKS_NETLIST) $(CHECKS)/unknown $(THREADS)
+
+# A ready flop without reset must leave sns_ready unknown.
+check-unknown-case:
+	@mkdir -p $(CHECKS)/unknown_case
+	awk -f tests/cases/unknown_ready_unreset.awk $(CHECKS_NETLIST) > $(CHECKS)/unknown_case/6_final.v
+	@if $(CHECKS_SIM) scripts/check_unknown.sh $(CHECKS)/unknown_case/6_final.v $(CHECKS)/unknown_case $(THREADS) > $(CHECKS)/unknown_case.log; then \
+	  echo "the unknown-output check passed a ready flop without reset"; false; fi
+	@grep -q "^  sns_ready unknown in [1-9]" $(CHECKS)/unknown_case.log
+	@echo "tests/cases/unknown_ready_unreset.awk fails as it should"
+
+# flops behind clock gates
+CHECKS_GATED_PCT = 90
+
+check-gating:
+	@mkdir -p $(CHECKS)
+	tclsh scripts/check_gating.tcl $(CHECKS_NETLIST) $(CHECKS_GATED_PCT)
+
+check-gating-case:
+	@mkdir -p $(CHECKS)
+	@if tclsh scripts/check_gating.tcl tests/cases/gating_port_clocks.v $(CHECKS_GATED_PCT) > $(CHECKS)/gating_case.log; then \
+	  echo "the gating check passed tests/cases/gating_port_clocks.v"; false; fi
+	@grep -q "^FAIL  gating/share: 6 of 10 flops" $(CHECKS)/gating_case.log
+	@echo "tests/cases/gating_port_clocks.v fails as it should"
+
+# placed utilisation against the outline
+# The outline is 63% of the synthesized area as a 4:1 strip. The placed figure
+# takes the same ceiling of 75% as the floorplan check.
+CHECK_OUTLINE = OUTLINE_SIZING=63 OUTLINE_ASPECT=4 OUTLINE_UTILISATION="62.5 75" \
+  timeout 900 openroad -no_init -no_splash -exit scripts/check_outline.tcl
+
+check-outline:
+	@mkdir -p $(CHECKS)
+	LAYOUT_DEF=$(CHECKS_LAYOUT)/6_final.def SYNTH_NETLIST=$(CHECKS_LAYOUT)/1_2_yosys.v $(CHECK_OUTLINE) > $(CHECKS)/outline.log 2>&1 \
+	  || { grep "^FAIL\|^Error" $(CHECKS)/outline.log; false; }
+	@grep "^pass\|^      " $(CHECKS)/outline.log
+
+check-outline-case:
+	@mkdir -p $(CHECKS)
+	@if LAYOUT_DEF=tests/cases/outline_square.def SYNTH_NETLIST=tests/cases/outline_square.v $(CHECK_OUTLINE) > $(CHECKS)/outline_case.log 2>&1; then \
+	  echo "the outline check passed tests/cases/outline_square.def"; false; fi
+	@for item in aspect sizing utilisation; do \
+	  grep -q "^FAIL  outline/$$item:" $(CHECKS)/outline_case.log || { echo "tests/cases/outline_square.def did not fail outline/$$item"; false; }; \
+	done
+	@echo "tests/cases/outline_square.def fails as it should"
+
+# power of idle and half-bar against full load
+# Each run is simulated twice on the routed netlist, once whole for its result
+# and window, and once up to the window's end for the activity in it.
+CHECKS_POWER = $(CHECKS)/power
+CHECKS_POWER_RUNS = workload half-bar idle
+CHECKS_IDLE_PCT = 15
+CHECKS_HALF_PCT = 60
+
+$(CHECKS_POWER)/%.saif: $(CHECKS_NETLIST) model/fseq_model_pkg.sv model/fseq_model.sv tb/fseq_tb.sv \
+  scripts/power_activity.sh scripts/saif_pins.tcl scripts/netlist.tcl
+	$(CHECKS_SIM) scripts/power_activity.sh $* $(CHECKS_NETLIST) $(CHECKS_POWER) $(THREADS)
+
+CHECK_POWER_RATIOS = LAYOUT_DEF=$(CHECKS_LAYOUT)/6_final.def LAYOUT_SPEF=$(CHECKS_LAYOUT)/6_final.spef \
+  POWER_ACTIVITY=$(CHECKS_POWER) POWER_SCOPE=fseq_tb/dut POWER_IDLE_PCT=$(CHECKS_IDLE_PCT) POWER_HALF_PCT=$(CHECKS_HALF_PCT) \
+  timeout 2400 openroad -no_init -no_splash -threads $(THREADS) -exit scripts/power_ratios.tcl
+
+check-power: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_POWER)/$(run).saif)
+	printf "idle idle\nhalf half-bar\nfull workload\n" > $(CHECKS_POWER)/roles.txt
+	@mkdir -p $(CHECKS_POWER)/reports
+	POWER_ROLES=$(CHECKS_POWER)/roles.txt POWER_REPORTS=$(CHECKS_POWER)/reports $(CHECK_POWER_RATIOS) > $(CHECKS_POWER)/power.log 2>&1 \
+	  || { grep "^FAIL\|^Error\|^      " $(CHECKS_POWER)/power.log; false; }
+	@grep "^pass\|^      " $(CHECKS_POWER)/power.log
+
+# The full-load activity standing in for idle must fail the idle ratio.
+check-power-case: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_POWER)/$(run).saif)
+	@mkdir -p $(CHECKS_POWER)/case_reports
+	@if POWER_ROLES=tests/cases/power_workload_as_idle.txt POWER_REPORTS=$(CHECKS_POWER)/case_reports $(CHECK_POWER_RATIOS) \
+	  > $(CHECKS_POWER)/power_case.log 2>&1; then \
+	  echo "the power check passed tests/cases/power_workload_as_idle.txt"; false; fi
+	@grep -q "^FAIL  power/idle: 100.0% of full load" $(CHECKS_POWER)/power_case.log
+	@echo "tests/cases/power_workload_as_idle.txt fails as it should"
+
+# no TopMetal2 in the block's GDS
+check-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECKS_LAYOUT)/6_final.gds
+
+check-topmetal2-case:
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) tests/cases/topmetal2_strap.py $(CHECKS)/topmetal2_strap.gds
+	@if $(PYTHON_EXE) scripts/check_topmetal2.py $(CHECKS)/topmetal2_strap.gds > $(CHECKS)/topmetal2_case.log; then \
+	  echo "the TopMetal2 check passed a TopMetal2 strap"; false; fi
+	@grep -q "^FAIL  topmetal2: 1 shapes" $(CHECKS)/topmetal2_case.log
+	@echo "tests/cases/topmetal2_strap.py fails as it should"
+
+.DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
