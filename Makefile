@@ -131,9 +131,12 @@ signoff-full:
 # routed layout
 route-reports:
 	@rm -rf $(ROUTE_CHECKS) && mkdir -p $(ROUTE_CHECKS)
-	LAYOUT_DATABASE=$(RESULTS)/5_route.odb ROUTE_REPORTS=$(ROUTE_CHECKS) ROUTE_NETLIST=$(ROUTE_CHECKS)/5_route.v \
-	  SDC_FILE=constraints/func.sdc $(LAYOUT_SCRIPT) scripts/route_reports.tcl > $(ROUTE_CHECKS)/session.log 2>&1 \
-	  || { tail -20 $(ROUTE_CHECKS)/session.log; false; }
+	for corner in slow fast; do \
+	  ROUTE_CORNER=$$corner LAYOUT_DATABASE=$(RESULTS)/5_route.odb ROUTE_REPORTS=$(ROUTE_CHECKS) \
+	    ROUTE_NETLIST=$(ROUTE_CHECKS)/5_route.v SDC_FILE=constraints/func.sdc \
+	    $(LAYOUT_SCRIPT) scripts/route_reports.tcl > $(ROUTE_CHECKS)/session_$$corner.log 2>&1 \
+	    || { tail -20 $(ROUTE_CHECKS)/session_$$corner.log; exit 1; }; \
+	done
 
 check-route: route-reports
 	tclsh scripts/check_route.tcl $(ROUTE_CHECKS) $(ROUTE_DRC) signoff/pending

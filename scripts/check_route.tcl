@@ -46,7 +46,7 @@ proc allowed {key failing item text} {
 
 # constraints matching nothing
 set unmatched {}
-foreach line [lines_of $reports/session.log] {
+foreach line [concat [lines_of $reports/session_slow.log] [lines_of $reports/session_fast.log]] {
   if {[regexp {\[WARNING STA-\d+\] (.*(not found|does nothing).*)$} $line -> message]} { lappend unmatched $message }
 }
 verdict [expr {![llength $unmatched]}] constraints/unmatched \

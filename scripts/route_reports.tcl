@@ -4,33 +4,43 @@ set reports $::env(ROUTE_REPORTS)
 file mkdir $reports
 set memories {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
-# libraries by corner
-define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# one corner a session
+# With both corners loaded, the port budgets' mean clock arrival mixes them, so
+# each corner is timed in a session of its own, as in sign-off. The slow
+# session also writes the netlist and the layout reports.
+set corner $::env(ROUTE_CORNER)
+array set stdcell {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set memory_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+define_corners $corner
+read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell($corner).lib
 foreach memory $memories {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib
+  read_liberty -corner $corner $kit/sg13g2_sram/lib/${memory}_$memory_corner($corner).lib
 }
 read_db $::env(LAYOUT_DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # netlist for the equivalence check
-write_verilog $::env(ROUTE_NETLIST)
+if {$corner eq "slow"} {
+  write_verilog $::env(ROUTE_NETLIST)
+}
+
+# parasitics first, so that the port budgets count from the mean clock
+# arrival over the extracted wires, as in sign-off
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # constraints as the flow reads them after the tree
 # A constraint that names an object the design lacks is reported while the
 # file is read, in the session's log.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # timing
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -group_path_count 3 -digits 3 > $reports/setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 3 -digits 3 > $reports/hold_$corner.rpt
+report_checks -path_delay max -group_path_count 3 -digits 3 > $reports/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/hold_$corner.rpt
+if {$corner ne "slow"} {
+  exit
 }
 check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops \
   -generated_clocks > $reports/check_setup.rpt
