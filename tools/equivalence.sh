@@ -30,13 +30,14 @@ gatesyn ref --top fseq "${lib_args[@]}" --remove-port scan_out \
   || { tail -20 "$out/ref.log"; exit 4; }
 
 # netlist copy without the scan outputs
-# The chains end on scan_out through assigns from their buffers, so the port, its
-# declaration and those assigns go, and the buffers stay as loads of the last flops.
+# The chains end on scan_out through their buffers, so the port, its declaration
+# and any assigns go, the buffers' outputs are left open, and the buffers stay as
+# loads of the last flops.
 awk '
   /^ *scan_out,$/ { next }
   /^ *output \[31:0\] scan_out;$/ { next }
   /^ *assign scan_out\[[0-9]+\] = / { next }
-  { print }
+  { gsub(/\(scan_out\[[0-9]+\]\)/, "()"); print }
 ' "$netlist" > "$out/in/netlist.v"
 if grep -qw "scan_out" "$out/in/netlist.v"; then
   echo "the netlist still names scan_out after its removal" >&2
