@@ -60,8 +60,9 @@ are named by their plusargs (``test=pages``); CI and sign-off run all of them.
        C), so each row holds 3,645 um of macros and channels of at least
        150 um remain.
      - the floorplan script places macros by query; the CI floorplan check
-       holds channel widths; placement and global route are recorded in
-       runs/
+       holds channel widths (254 um in rows B and C, 302 um in row A);
+       global route and detailed routing without violations are recorded in
+       ``runs/03-closure.rst``
    * - R5
      - BIST could start in idle while the stream had already filled line
        buffers for the next page and an idle step was running. The BIST

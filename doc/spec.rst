@@ -555,3 +555,10 @@ Every flop is replaced by a scan flop after the floorplan and the chains are
 stitched by placement into 32 chains. Chains 0 to 30 hold the ``clk`` flops,
 616 to 618 each, and chain 31 the 89 ``reg_clk`` flops. No chain ends on a
 synchroniser's first stage.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen as of commit ``8813171``. A later change to ``rtl/`` needs
+a reason from a report, a review or a failing test, and the commit that makes
+it names that reason.
