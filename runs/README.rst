@@ -44,3 +44,12 @@ specification's uncertainty. Area is the cell area without macros.
      - 0.3% of the die
      - 0
      - 2.433
+   * - ``04-signoff.rst``
+     - ``32afa56``
+     - GDS, whole sign-off
+     - +0.117
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2.441
