@@ -49,8 +49,14 @@ Sign-off checks
      - pass: 155.2 mW at the typical corner over the sustained columns of
        the full-load run; static drop 1.41% on VDD and 1.58% on VSS against
        the limit of 1.6%
-   * - drc, gatesim, mutants, goals, record
-     - see the last section
+   * - gatesim
+     - pass: every bench run, BIST included, on the synthesized and the
+       final netlist from three random starts and from all ones (22 items)
+   * - mutants
+     - pass (30 of 30 over all modules, 19 of 20 in control)
+   * - drc
+     - the front-end, back-end and well decks and five of the six parts of
+       the extra rules found no marker; see the last section
 
 Worst slack by mode and corner, in ns, from the sign-off's own timing reports:
 
@@ -120,8 +126,8 @@ without failing on it.
 Open at the end of the session
 ------------------------------
 
-The DRC deck (main and extra rules), gate-level simulation of every bench run
-on both netlists, the mutants of this run, the goals and the record were
-still running when this record was written, so their verdicts are not part of
-it. The project's CI (``bash .ci/run`` in a fresh clone) passed all nine of
+The last part of the DRC deck's extra rules was still running after 75
+minutes on one core when this record was written, so the drc, goals and record
+verdicts of this run are not part of it, and the run has not given SIGNOFF
+PASS. The project's CI (``bash .ci/run`` in a fresh clone) passed all nine of
 its steps in about 20 minutes at commit ``8cf981c``.
