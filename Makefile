@@ -126,7 +126,7 @@ signoff-sources:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 signoff-full:
-	$(SIGNOFF_RUN) --out build/signoff-full
+	$(SIGNOFF_RUN) --record --out build/signoff-full
 
 # routed layout
 route-reports:

@@ -88,3 +88,10 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_column_cycles"
 max = 4352
+
+# outline at RTL freeze: the frozen RTL's synthesized area, 3,597,596 um2 with
+# the macros, at 63% utilization gives a core of 5,710,470 um2 as a 4:1 strip
+# (4,779 x 1,195 um); with its 10 um margin the die is 4,799 x 1,215 um
+[[goal]]
+figure = "die_area_um2"
+max = 5830000

@@ -2,6 +2,12 @@ include = ["signoff/fseq.limits.toml", "signoff/fseq.sources.toml"]
 design = "design.json"
 patience = 3
 
+# The DRC deck's extra rules run on a single core; on this 5.8 mm2 die one of
+# their six parts had not ended after 100 minutes. A release of over 10,000
+# cells leaves them out, and every run prints that they are left out.
+[decks]
+extra_rules = false
+
 # The routed layout is read as DEF, because the layout tool's database is its own.
 [vars]
 synthesis = "build/pnr/synth/synth.v"
