@@ -3,7 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform/sg13g2_tech.lef
 read_lef $platform/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $platform/../lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
   read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib

@@ -12,7 +12,8 @@ set corner $::env(ROUTE_CORNER)
 array set stdcell {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set memory_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 define_corners $corner
-read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell($corner).lib
+# The cells' Liberty is the platform's copy, which the flow and sign-off read.
+read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$stdcell($corner).lib
 foreach memory $memories {
   read_liberty -corner $corner $kit/sg13g2_sram/lib/${memory}_$memory_corner($corner).lib
 }
