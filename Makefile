@@ -182,3 +182,4 @@ check-feed-points:
 # the project's own checks of the final layout
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/bench.mk

@@ -14,8 +14,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Scan enable is static low as well. The layout flow leaves it free, so that the
-# shift paths between neighbouring flops get hold repair at the core period, and
-# times scan enable itself over the five core periods of a shift cycle.
+# shift paths between neighbouring flops get hold repair at the core period. In
+# test scan enable changes at least 3.2 ns after a clk edge and 40 ns before the
+# edge that samples it, as scan_enable_setup and scan_enable_hold in
+# scripts/scan_shift_tb.sv assert, so it is timed over five core periods with
+# the hold check on the launching edge.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {

@@ -556,6 +556,18 @@ stitched by placement into 32 chains. Chains 0 to 30 hold the ``clk`` flops,
 616 to 618 each, and chain 31 the 89 ``reg_clk`` flops. No chain ends on a
 synchroniser's first stage.
 
+Shift runs at 25 MHz on both clocks with ``scan_en`` high. Around a capture
+edge the tester lets ``scan_en`` settle over at least five core periods. It
+changes no sooner than 3.2 ns after a ``clk`` edge (its largest input delay in
+the functional constraints) and at least 40 ns before the ``clk`` edge that
+first samples the new value. The edges on either side of a change are
+therefore at least 43.2 ns apart, longer than a shift period, so the tester
+stretches the clock before the capture edge and before the first shift edge
+after it. The edge before a change still samples the old value and the new
+value has five core periods to arrive, which is what the functional
+constraints assume when they time ``scan_en`` as a multicycle path of five
+periods for setup and four for hold.
+
 RTL freeze
 ^^^^^^^^^^
 

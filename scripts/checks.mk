@@ -11,8 +11,8 @@ CHECKS_NETLIST = $(CHECKS_LAYOUT)/6_final.v
 CHECKS_SIM = NETLIST_SIM=$(TOOLS_DIR)/netlist_sim.sh
 
 CHECKS_TARGETS = check-scan check-unknown check-gating check-outline check-power check-topmetal2
-CHECKS_CASES = check-scan-case check-unknown-case check-gating-case check-outline-case check-power-case \
-  check-topmetal2-case
+CHECKS_CASES = check-scan-case check-scan-setup-case check-scan-hold-case check-unknown-case check-gating-case \
+  check-outline-case check-power-case check-topmetal2-case
 
 .PHONY: checks checks-cases $(CHECKS_TARGETS) $(CHECKS_CASES)
 
@@ -32,6 +32,27 @@ check-scan-case:
 	  echo "the scan check passed a flop without its scan enable"; false; fi
 	@grep -q "^FAIL  scan/shift:" $(CHECKS)/scan_case.log
 	@echo "tests/cases/scan_enable_cut.awk fails as it should"
+
+# A scan_en change one core period before the edge that samples it must fail
+# scan_enable_setup, and one 1 ns after an edge scan_enable_hold, while the
+# chains still shift.
+check-scan-setup-case:
+	@mkdir -p $(CHECKS)/scan_setup_case
+	@if $(CHECKS_SIM) scripts/check_scan.sh $(CHECKS_NETLIST) $(CHECKS)/scan_setup_case $(THREADS) tests/cases/scan_enable_late.txt \
+	  > $(CHECKS)/scan_setup_case.log; then \
+	  echo "the scan check passed tests/cases/scan_enable_late.txt"; false; fi
+	@grep -q "^pass  scan/shift:" $(CHECKS)/scan_setup_case.log
+	@grep -q "^FAIL  scan/enable: .* [1-9][0-9]* setup and 0 hold violations" $(CHECKS)/scan_setup_case.log
+	@echo "tests/cases/scan_enable_late.txt fails as it should"
+
+check-scan-hold-case:
+	@mkdir -p $(CHECKS)/scan_hold_case
+	@if $(CHECKS_SIM) scripts/check_scan.sh $(CHECKS_NETLIST) $(CHECKS)/scan_hold_case $(THREADS) tests/cases/scan_enable_early.txt \
+	  > $(CHECKS)/scan_hold_case.log; then \
+	  echo "the scan check passed tests/cases/scan_enable_early.txt"; false; fi
+	@grep -q "^pass  scan/shift:" $(CHECKS)/scan_hold_case.log
+	@grep -q "^FAIL  scan/enable: .* 0 setup and [1-9][0-9]* hold violations" $(CHECKS)/scan_hold_case.log
+	@echo "tests/cases/scan_enable_early.txt fails as it should"
 
 # control outputs after reset, in four states
 check-unknown:

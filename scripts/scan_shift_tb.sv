@@ -5,18 +5,84 @@ module scan_shift_tb;
   localparam int CHAINS = 32;
   localparam real PERIOD = 40.0;
   localparam int CHECKED_BITS = 256;
+  localparam int LEADING_SHIFTS = 8;
+
+  // scan enable timing that the multicycle of the functional constraints takes
+  localparam real ENABLE_SETTLE = 40.0;
+  localparam real ENABLE_DELAY = 3.2;
 
   int length [CHAINS];
   bit inverted [CHAINS];
   int longest;
   int shifts;
+  real enable_delay;
 
-  // both clocks on their own pins at the shift period
+  // both clocks on their own pins, pulsed together
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  always #(PERIOD / 2.0) begin
-    clk = ~clk;
-    reg_clk = ~reg_clk;
+  logic scan_en = 1'b1;
+
+  task automatic clock_pulse(input real low_ns);
+    #(low_ns);
+    clk = 1'b1;
+    reg_clk = 1'b1;
+    #(PERIOD / 2.0);
+    clk = 1'b0;
+    reg_clk = 1'b0;
+  endtask
+
+  // The clock stays low for the settling time before the edge that samples a
+  // new scan_en, which changes enable_delay after the edge before it.
+  task automatic pulse_and_change(input real low_ns, input logic value);
+    #(low_ns);
+    clk = 1'b1;
+    reg_clk = 1'b1;
+    fork
+      #(enable_delay) scan_en = value;
+    join_none
+    #(PERIOD / 2.0);
+    clk = 1'b0;
+    reg_clk = 1'b0;
+  endtask
+
+  // scan enable protocol
+  realtime enable_changed = 0.0;
+  realtime last_edge = 0.0;
+  logic enable_sampled = 1'b1;
+  int enable_changes [2] = '{0, 0};
+  int setup_violations = 0;
+  int hold_violations = 0;
+
+  always @(scan_en)
+    enable_changed = $realtime;
+
+  always @(posedge clk) begin
+    if (scan_en !== enable_sampled)
+      enable_changes[scan_en]++;
+    enable_sampled <= scan_en;
+    last_edge <= $realtime;
+  end
+
+  property scan_enable_setup;
+    @(posedge clk) last_edge > 0.0 && $changed(scan_en) |-> $realtime - enable_changed >= ENABLE_SETTLE;
+  endproperty
+
+  property scan_enable_hold;
+    @(posedge clk) last_edge > 0.0 && $changed(scan_en) |-> enable_changed - last_edge >= ENABLE_DELAY;
+  endproperty
+
+  assert property (scan_enable_setup)
+  else begin
+    setup_violations++;
+    $error("scan_enable_setup: scan_en changed %0.1f ns before the edge at %0.1f ns that sampled it",
+           $realtime - $sampled(enable_changed), $realtime);
+  end
+
+  assert property (scan_enable_hold)
+  else begin
+    hold_violations++;
+    $error("scan_enable_hold: scan_en changed %0.1f ns after the edge at %0.1f ns",
+           $sampled(enable_changed) - $sampled(last_edge), $sampled(last_edge));
   end
 
   logic [31:0] scan_in = '0;
@@ -52,7 +118,7 @@ module scan_shift_tb;
     .sns_ready(sns_ready),
     .sns_data(16'd0),
     .sns_die(3'd0),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .scan_mode(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -86,6 +152,14 @@ module scan_shift_tb;
       checked[c] = 0;
     end
     shifts = longest + CHECKED_BITS;
+    if (!$value$plusargs("enable_delay_ns=%f", enable_delay))
+      enable_delay = PERIOD / 2.0;
+
+    // shifts, one capture edge with scan_en low, and back to shifting
+    for (int k = 1; k < LEADING_SHIFTS; k++)
+      clock_pulse(PERIOD / 2.0);
+    pulse_and_change(PERIOD / 2.0, 1'b0);
+    pulse_and_change(ENABLE_SETTLE, 1'b1);
 
     // The bit driven before shift k reaches the end of a chain of length L at
     // shift k + L and is seen at scan_out from the falling edge after it.
@@ -94,7 +168,7 @@ module scan_shift_tb;
       scan_in[c] = pattern[c][0];
     end
     for (int k = 1; k <= shifts; k++) begin
-      @(negedge clk);
+      clock_pulse(k == 1 ? ENABLE_SETTLE : PERIOD / 2.0);
       for (int c = 0; c < CHAINS; c++)
         if (k >= length[c]) begin
           expected = pattern[c][k - length[c]] ^ inverted[c];
@@ -114,7 +188,11 @@ module scan_shift_tb;
     for (int c = 0; c < CHAINS; c++)
       $display("chain %0d: %0d flops, %0d bits checked at scan_out", c, length[c], checked[c]);
     $display("%0d shifts of %0d chains, %0d mismatches", shifts, CHAINS, errors);
-    if (errors == 0)
+    $display("scan_en: %0d falls and %0d rises sampled, %0d setup and %0d hold violations", enable_changes[0],
+             enable_changes[1], setup_violations, hold_violations);
+    if (enable_changes[0] == 0 || enable_changes[1] == 0)
+      $display("scan_en did not fall and rise around a capture edge");
+    if (errors == 0 && enable_changes[0] > 0 && enable_changes[1] > 0 && setup_violations == 0 && hold_violations == 0)
       $display("SCAN PASS");
     else
       $display("SCAN FAIL");

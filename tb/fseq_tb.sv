@@ -4,7 +4,14 @@ module fseq_tb;
 
   import fseq_model_pkg::*;
 
-  localparam int SLOT = 272;
+  // The four-lane build defines BENCH_LANES. The sign-off bench leaves the
+  // design at its own LANES.
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
+  localparam int LANES = 8;
+`endif
+  localparam int SLOT = 2048 / LANES + 16;
   localparam int COLUMN_CYCLES = 16 * SLOT;
   localparam real REG_PERIOD = 20.0;
   localparam real RESET_NS = 200.0;
@@ -71,7 +78,11 @@ module fseq_tb;
   wire [63:0] fire_line;
   wire sns_ready;
 
-  fseq dut (
+  fseq
+`ifdef BENCH_LANES
+    #(.LANES(LANES))
+`endif
+    dut (
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),
@@ -100,7 +111,9 @@ module fseq_tb;
     .scan_out(scan_out)
   );
 
-  fseq_model model (
+  fseq_model #(
+    .LANES(LANES)
+  ) model (
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -143,6 +156,7 @@ module fseq_tb;
   int idle_columns = 10;
   int port_offsets = 12;
   int core_offsets = 14;
+  int init_positions = 10;
   int random_resets = 3;
   int gap_columns = 3;
   int slots_measured = 3;
@@ -827,6 +841,7 @@ module fseq_tb;
     longint first;
     longint last;
     int sustained;
+    watchdog_ns = 1.0e6 + 2.0 * columns * COLUMN_CYCLES * clk_period;
     bring_up({|mask[7:6], |mask[5:4], |mask[3:2], |mask[1:0]}, TABLE_SPREAD);
     for (int d = 0; d < die_count; d++)
       send_sample(d, 16'(6400 + random_range(-256, 256)));
@@ -855,12 +870,10 @@ module fseq_tb;
   endtask
 
   task automatic test_workload();
-    watchdog_ns = 2.0e6;
     sustained_run(8'hFF, 14);
   endtask
 
   task automatic test_half_bar();
-    watchdog_ns = 2.0e6;
     sustained_run(8'h0F, 14);
   endtask
 
@@ -1082,6 +1095,49 @@ module fseq_tb;
     model.write_register(AMBIENT, readback);
   endtask
 
+  // An INIT that is cut by a core reset shows a second performance as
+  // INIT_PENDING once the core is back, because the reset clears the first.
+  int init_cuts_in_reset = 0;
+
+  task automatic init_cut_by_core_reset(input real delay_ns);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit acked;
+    realtime acknowledged;
+    ack_time = 0;
+    fork
+      reg_transfer(1, CTRL, 32'h1, rdata, acked);
+      begin
+        @(posedge request);
+        #(delay_ns);
+        rst_n = 1'b0;
+        stream_flush();
+        reset_assert = $realtime;
+        #(RESET_NS);
+        rst_n = 1'b1;
+        reset_release = $realtime;
+      end
+    join
+    acknowledged = ack_time;
+    if (!acked) begin
+      fail($sformatf("INIT cut by core reset %0.1f ns into it was never acknowledged", delay_ns));
+      return;
+    end
+    if (acknowledged < reset_assert)
+      fail($sformatf("bench schedule: INIT acknowledged before the core reset %0.1f ns into it", delay_ns));
+    if (acknowledged >= reset_assert && acknowledged < reset_release)
+      init_cuts_in_reset++;
+    if (rdata != 32'd0)
+      fail($sformatf("INIT cut by core reset acknowledged with %h, not the 0 that CTRL reads", rdata));
+
+    reg_read(STATUS, status);
+    if (status[16] || status[0])
+      fail($sformatf("INIT cut by core reset %0.1f ns into it was performed after the core came back (STATUS %h)",
+                     delay_ns, status));
+    $display("INIT cut by core reset %0.1f ns into it: %s STATUS %h", delay_ns,
+             acknowledged < reset_release ? "acknowledged in reset," : "acknowledged after reset,", status);
+  endtask
+
   task automatic cut_by_port_reset(input bit write, input int offset, input real fraction);
     logic [31:0] previous_value;
     logic [31:0] value;
@@ -1152,6 +1208,18 @@ module fseq_tb;
       reg_write(AMBIENT, {8'd0, 24'(next_random())});
       cut_by_core_reset(offset % 2 == 1, offset, 0.9 + 1.3 * (offset % 6));
     end
+
+    // INIT cut at points through its transfer, then a column in which a
+    // second performance would complete
+    for (int position = 0; position < init_positions; position++)
+      init_cut_by_core_reset(22.0 + 7.3 * position);
+    if (init_cuts_in_reset == 0)
+      fail("bench schedule: no INIT cut by core reset was acknowledged in reset");
+    wait_columns(1);
+    wait_quiet();
+    reg_read(STATUS, rdata);
+    if (rdata[0])
+      fail($sformatf("INIT completed after the core resets that cut it (STATUS %h)", rdata));
 
     // a register request, a stream word and a sample held through a core reset
     #1.3;
