@@ -183,3 +183,4 @@ check-feed-points:
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/bench.mk
+include scripts/workloads.mk

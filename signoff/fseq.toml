@@ -12,6 +12,7 @@ extra_rules = false
 [vars]
 synthesis = "build/pnr/synth/synth.v"
 layout = "build/pnr/results/ihp-sg13g2/fseq/base/6_final"
+workload = "test=workload"
 
 [files]
 synth = "$synthesis"
@@ -85,6 +86,6 @@ from = ["u_reg_port.core_rdata"]
 reason = "read data held in clk once the core completes the access, and loaded into reg_rdata only on the synchronised acknowledge"
 
 [power]
-workload = "test=workload"
+workload = "$workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"

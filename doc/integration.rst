@@ -1,0 +1,678 @@
+Firing sequencer integration notes
+==================================
+
+``fseq`` is delivered to the controller ASIC as one flat hard block in IHP
+SG13G2: the thermal inkjet firing sequencer of an eight-die printbar, with 20
+SRAM macros and its own power grid up to TopMetal1. It runs on a 125 MHz core
+clock (``clk``) and a 50 MHz register port clock (``reg_clk``) that is
+asynchronous to it. Its function, ports and registers are given in the
+specification (*Firing sequencer specification*) and the interface
+description (*Firing sequencer interface*). This manual gives what the chip
+needs to place, connect, clock, test and power the block.
+
+Each table of figures from a run names that run. Layout figures are taken
+from the layout of commit ``32afa56`` described in the run record *First
+whole sign-off*, and the section *Updating the figures* lists the command
+that remakes each table after the layout is rebuilt.
+
+Outline and layers
+------------------
+
+The block is placed unrotated (R0), with its north edge toward the image
+pipeline and its south edge toward the printhead interface and its pads. The
+margin between core and outline is 10.08 um on the west, 10.14 um on the
+east, 11.34 um on the south and 12.86 um on the north side, and the pins and
+the TopMetal1 straps cross it to the outline. Coordinates below are in um
+from the lower-left corner of the outline.
+
+.. list-table:: Outline (final DEF)
+   :header-rows: 1
+
+   * - item
+     - lower left
+     - upper right
+     - size
+   * - outline
+     - (0, 0)
+     - (4,799.575, 1,214.895)
+     - 5.831 mm2
+   * - core
+     - (10.08, 11.34)
+     - (4,789.44, 1,202.04)
+     - 4,779.36 x 1,190.70 um
+
+Mirroring about the vertical axis (MY) keeps every pin on its edge but
+reverses the die order from west to east. Any other orientation moves the
+stream and register ports off the north edge.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - layer
+     - use in the block
+   * - Metal1
+     - cell pins, pin access and the supply rails of the cell rows
+   * - Metal2 to Metal5
+     - signal and clock routing. The SRAM macros use Metal1 to Metal4 inside
+       their outlines.
+   * - Metal4
+     - every signal pin, 0.20 x 0.72 um, at the outline
+   * - Metal5
+     - supply straps along the strip, 6 um wide, and straps across every
+       macro onto its Metal4 supply pins
+   * - TopMetal1
+     - vertical supply straps over the full height, 6 um wide (VSS at
+       x = 30.08 + 75k, VDD at x = 67.58 + 75k), and the feed pins
+   * - TopVia2, TopMetal2
+     - not used, left to the chip
+
+The block draws on every layer up to TopMetal1, so the chip routes over it
+on TopMetal2 alone. The project's TopMetal2 check
+(``make check-topmetal2``) finds no TopVia2 or TopMetal2 shape in the GDS.
+
+Pins
+^^^^
+
+Every signal pin sits on Metal4 at the north edge (y = 1,214.175 to 1,214.895)
+or the south edge (y = 0 to 0.72). No pin is on the east or west edge. The
+spans below are the lowest and highest pin centres of each group in the final
+DEF. The fire outputs of die d are ``fire_data[128d+127:128d]``,
+``fire_addr[4d+3:4d]`` and ``fire_line[8d+7:8d]``, 140 pins under the die's
+half of its slice.
+
+.. list-table:: Pin spans (final DEF, layout of *First whole sign-off*)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - x from
+     - x to
+   * - north
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 66
+     - 2,100.48
+     - 2,239.68
+   * - north
+     - ``s_axis_*``
+     - 37
+     - 2,287.68
+     - 2,374.08
+   * - north
+     - ``clk``, ``reg_clk``, ``reg_rst_n``, ``rst_n`` (in that order)
+     - 4
+     - 2,411.52
+     - 2,414.40
+   * - north
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - 79
+     - 2,472.96
+     - 2,699.52
+   * - south
+     - fire outputs of die 0
+     - 140
+     - 58.56
+     - 586.56
+   * - south
+     - fire outputs of die 1
+     - 140
+     - 627.84
+     - 1,184.64
+   * - south
+     - fire outputs of die 2
+     - 140
+     - 1,224.96
+     - 1,781.76
+   * - south
+     - fire outputs of die 3
+     - 140
+     - 2,187.84
+     - 2,339.52
+   * - south
+     - ``sns_*``
+     - 21
+     - 2,420.16
+     - 2,439.36
+   * - south
+     - fire outputs of die 4
+     - 140
+     - 2,460.48
+     - 2,593.92
+   * - south
+     - fire outputs of die 5
+     - 140
+     - 3,017.28
+     - 3,574.08
+   * - south
+     - fire outputs of die 6
+     - 140
+     - 3,835.20
+     - 4,171.20
+   * - south
+     - fire outputs of die 7
+     - 140
+     - 4,212.48
+     - 4,748.16
+
+The floorplan script (``flow/floorplan.tcl``) sets wider windows, derived
+from the core width, and the flow places each pin again inside its window
+after placement. A rebuilt layout can therefore move pins within their
+windows, and the table must be read again from the new DEF.
+
+Supply
+^^^^^^
+
+``VDD`` and ``VSS`` enter through six TopMetal1 pins each, 6 x 10 um, three on
+each long edge at about W/6, W/2 and 5W/6 of the outline. Each pin is the end
+of a TopMetal1 strap of its rail. The chip must reach each of them from its
+TopMetal2 grid through TopVia2. The static drop in *Power and IR drop* is
+computed with these twelve points as ideal sources.
+
+.. list-table:: Feed pins (centres, ``signoff/fseq.sources.toml``)
+   :header-rows: 1
+
+   * - rail
+     - x
+     - y, south edge
+     - y, north edge
+   * - VSS
+     - 780.080
+     - 5.000
+     - 1,209.895
+   * - VDD
+     - 817.580
+     - 5.000
+     - 1,209.895
+   * - VDD
+     - 2,392.580
+     - 5.000
+     - 1,209.895
+   * - VSS
+     - 2,430.080
+     - 5.000
+     - 1,209.895
+   * - VDD
+     - 3,967.580
+     - 5.000
+     - 1,209.895
+   * - VSS
+     - 4,005.080
+     - 5.000
+     - 1,209.895
+
+Every TopMetal1 strap runs the full height of the block, so the chip can also
+drop TopVia2 onto straps between the feed pins. That lowers the drop, but it
+is outside what the block was signed off with.
+
+Keep-outs
+^^^^^^^^^
+
+Inside the block, every SRAM macro has a 40 um halo in which no standard cell
+is placed, and the channels between macros in a row are at least 150 um
+wide. The macro grid keeps a 2 um halo around each macro. Pins keep 50 um from
+the corners. None of these extends past the outline, and the block asks for
+no keep-out of its own outside it. The chip's cells and wiring next to the
+block keep the kit's spacing to the pins and TopMetal1 straps at the outline.
+
+Clocks
+------
+
+Both clock pins are on the north edge (``clk`` at x = 2,411.52, ``reg_clk``
+at x = 2,412.48). Every flop, clock gate and macro is clocked on the rising
+edge. ``clk`` reaches 19,125 register clock pins through 38 root gates and
+3,181 leaf clock gates, and ``reg_clk`` reaches 89.
+
+.. list-table:: Insertion delay and skew at the register clock pins in ns,
+   macros and clock gates left out (``6_clock.rpt`` of the layout of
+   *First whole sign-off*)
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - least
+     - mean
+     - latest
+     - skew
+     - largest clock-pin slew
+   * - slow
+     - ``clk``
+     - 2.404
+     - 2.588
+     - 2.959
+     - 0.554
+     - 0.096
+   * - slow
+     - ``reg_clk``
+     - 0.376
+     - 0.384
+     - 0.393
+     - 0.017
+     - 0.040
+   * - fast
+     - ``clk``
+     - 1.004
+     - 1.100
+     - 1.235
+     - 0.230
+     - 0.042
+   * - fast
+     - ``reg_clk``
+     - 0.168
+     - 0.174
+     - 0.182
+     - 0.014
+     - 0.019
+
+The typical corner is not in the flow's report. The Liberty timing model
+carries the insertion delay at all three corners.
+
+.. list-table:: Port registers, farthest from the mean arrival of their clock
+   in ns (same report)
+   :header-rows: 1
+
+   * - interface
+     - registers
+     - off the mean, slow
+     - off the mean, fast
+   * - ``s_axis_``
+     - 206
+     - 0.169
+     - 0.092
+   * - ``reg_``
+     - 83
+     - 0.008
+     - 0.008
+   * - ``fire_``
+     - 1,120
+     - 0.184
+     - 0.088
+   * - ``sns_``
+     - 129
+     - 0.109
+     - 0.077
+
+Every port budget below counts from the mean clock arrival at the block's own
+registers, not from the clock pin. The chip must deliver the edge at
+``clk`` earlier than at its own interface registers by the mean insertion
+delay (2.588 ns at the slow corner, 1.100 ns at the fast corner), or time the
+interfaces with the timing model, which holds that delay. At the pin, the
+chip's clocks must meet the conditions that the block was signed off with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func and mbist
+     - period, shift
+     - uncertainty (setup, hold)
+     - drive assumed at the pin
+   * - ``clk``
+     - 8 ns
+     - 40 ns
+     - 0.25 ns, 0.05 ns
+     - ``sg13g2_buf_8``
+   * - ``reg_clk``
+     - 20 ns
+     - 40 ns
+     - 0.6 ns, 0.05 ns
+     - ``sg13g2_buf_8``
+
+The constraints assume a 50% duty cycle. The sign-off keeps no margin for
+jitter beyond this uncertainty, so the chip's jitter at the pin must fit
+within it. ``reg_clk`` has no phase relation to ``clk`` in any mode.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the register port. Both
+are active low, assert asynchronously and release through two-stage
+synchronisers, so neither needs to be synchronous to a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - alone, it does this
+   * - ``rst_n``
+     - 200 ns (25 ``clk`` and 10 ``reg_clk`` periods), with both clocks
+       running
+     - resets every ``clk`` register and the configuration registers. Fire
+       outputs go to 0, ``s_axis_tready`` and ``sns_ready`` go low, the page
+       and INIT_DONE are cleared. Memory contents are kept but unusable until
+       INIT. The register port takes no new request until the core is out
+       of reset. A transfer already passed to the core is acknowledged after
+       the reset without being performed again, and a read so cut returns 0.
+   * - ``reg_rst_n``
+     - 200 ns, with both clocks running
+     - sets ``reg_ack`` and ``reg_rdata`` to 0. The core goes on printing. A
+       transfer in flight is performed at most once and never acknowledged.
+
+The specification sets no order between the two. Either may be asserted
+alone, or both together. The requester of the register port must share
+``reg_rst_n``, so that ``reg_req`` is low while it is asserted.
+``scan_mode`` holds both internal resets released.
+
+A bring-up after both resets that keeps to the specification is:
+
+#. Write the coefficients, knots, CURVE_BASE, DROOP, SENSOR_ZONE, AMBIENT and
+   the address-primitive tables.
+#. Write INIT (CTRL bit 0) and wait for INIT_DONE (STATUS bit 0).
+#. Write DIE_MASK and STAGGER, then start the image stream.
+
+``sns_ready`` is high from the first cycle after core reset, and
+``s_axis_tready`` stays low until INIT has completed.
+
+Port timing
+-----------
+
+Input delays are the time after the clock edge that the chip's logic takes
+before the data reaches the pin. Output delays are the time before the next
+edge that the chip's logic needs after the pin. Both count from the mean
+arrival at the block's registers. Every minimum is 0 ns.
+
+.. list-table:: Port budgets, maximum in ns (``constraints/interfaces.sdc``,
+   ``constraints/shift.sdc``)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - func and mbist
+     - shift
+   * - image stream, in
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - ``clk``
+     - 3.2
+     - 16.0
+   * - image stream, out
+     - ``s_axis_tready``
+     - ``clk``
+     - 3.2
+     - 16.0
+   * - register port, in
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_rst_n``
+     - ``reg_clk``
+     - 9.0
+     - 16.0
+   * - register port, out
+     - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 9.0
+     - 16.0
+   * - fire outputs
+     - ``fire_data``, ``fire_addr``, ``fire_line``
+     - ``clk``
+     - 4.4
+     - 16.0
+   * - sensor stream, in
+     - ``sns_valid``, ``sns_data``, ``sns_die``
+     - ``clk``
+     - 4.0
+     - 16.0
+   * - sensor stream, out
+     - ``sns_ready``
+     - ``clk``
+     - 4.0
+     - 16.0
+   * - core reset and test, in
+     - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[30:0]``
+     - ``clk``
+     - 3.2
+     - 16.0
+   * - test, out
+     - ``scan_out[30:0]``
+     - ``clk``
+     - 3.2
+     - 16.0
+   * - test, register chain
+     - ``scan_in[31]`` in, ``scan_out[31]`` out
+     - ``reg_clk``
+     - 8.0
+     - 16.0
+
+In func and mbist, ``scan_en`` and ``scan_mode`` are held at 0, and in shift
+both are held at 1. Inputs are driven as by ``sg13g2_buf_4`` and every output
+drives 20 fF. Timing is signed off with 5% OCV at the slow, typical and fast
+corners. The run record *First whole sign-off* gives the worst slack of each
+mode and corner.
+
+Timing model
+^^^^^^^^^^^^
+
+The timing model is a Liberty model at the slow, typical and fast corners,
+written from the routed design. It holds:
+
+- setup and hold from each input port to its registers,
+- delays from the registers to each output port,
+- the clock pins with their insertion delay,
+- area and leakage power.
+
+Paths from register to register inside the block and the crossings between
+``reg_clk`` and ``clk`` are not in the model. They are closed by the block's
+own sign-off, and the chip's timing cannot see them.
+
+Scan
+----
+
+Every flop is a scan flop, stitched by placement into 32 chains with
+non-inverting paths from ``scan_in[n]`` to ``scan_out[n]``. No chain ends on
+the first stage of a synchroniser.
+
+.. list-table:: Chains (``scan_chains.txt`` of the layout of *First whole
+   sign-off*)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0, 7, 15, 23
+     - ``clk``
+     - 616
+   * - 1 to 6, 8 to 13, 17 to 22, 24 to 30
+     - ``clk``
+     - 617
+   * - 14, 16
+     - ``clk``
+     - 618
+   * - 31
+     - ``reg_clk``
+     - 89
+
+In shift, ``scan_mode`` and ``scan_en`` are held at 1 and both clocks run at
+25 MHz (40 ns) on their own pins. That opens every clock gate, holds the
+resets released and disables the macros. The tester changes ``scan_in`` away
+from the rising edge and reads ``scan_out`` after it, within the budgets of
+*Port timing*. A full load of the longest chain takes 618 shifts (24.7 us).
+The project's scan check (``make check-scan``) shifts a pattern through every
+chain of the final netlist and compares it at ``scan_out``.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on every port of the 20 macros, in three passes:
+the twelve 512-word macros, then port A of the eight banks, then port B. It is
+started and read through the register port:
+
+#. With no page active, no word of a page accepted and no INIT pending,
+   write CTRL with bit 1 (BIST_START) set. Otherwise the command is refused
+   and CMD_REFUSED (STATUS bit 5) is set.
+#. STATUS bit 2 (BIST_BUSY) rises one edge after the write is performed, and
+   the test starts at the next slot boundary. ``s_axis_tready`` is low and
+   table accesses wait while it runs.
+#. Wait for BIST_DONE (STATUS bit 3). BIST_FAIL (STATUS bit 4) is set if any
+   port failed, and BIST_RESULT (0x030) holds one fail bit for each macro
+   port.
+#. BIST leaves every word of every macro at 0 and clears INIT_DONE, so the
+   tables must be written and INIT issued again before printing.
+
+A run takes at least 10,240 and fewer than 12,000 ``clk`` cycles (82 to 96 us
+at 8 ns). The mbist mode is timed at 125 MHz.
+
+Power and IR drop
+-----------------
+
+The power of each workload comes from the sign-off's own power and IR checks,
+run on the final layout with that workload's bench run as activity
+(``make workloads``). Power is taken over the sustained columns of each run.
+Cells are the sequential, combinational and clock power of the standard
+cells, and macros the 20 SRAMs. The static drop is the worst on each rail,
+with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
+
+.. list-table:: Power at the typical corner (mW) and static drop (% of the
+   supply), runs ``idle``, ``half-bar`` and ``workload`` of ``make workloads``
+   on the layout of *First whole sign-off*
+   :header-rows: 1
+
+   * - workload
+     - total
+     - cells
+     - clock
+     - macros
+     - drop VDD
+     - drop VSS
+     - VDD at 1.25 x
+     - VSS at 1.25 x
+   * - idle
+     - 10.95
+     - 10.91
+     - 5.69
+     - 0.04
+     - 0.139 (1.67 mV)
+     - 0.134 (1.6 mV)
+     - 0.174
+     - 0.167
+   * - half-bar
+     - 81.96
+     - 54.75
+     - 21.35
+     - 27.22
+     - 0.895 (10.7 mV)
+     - 0.992 (11.9 mV)
+     - 1.119
+     - 1.240
+   * - full load
+     - 155.21
+     - 100.81
+     - 37.58
+     - 54.40
+     - 1.409 (16.9 mV)
+     - 1.579 (18.9 mV)
+     - 1.761
+     - 1.974
+
+Clock is the part of the cells' power in the clock tree and the clock gates.
+Against full load, idle draws 10.8% and half-bar 54.3% of the standard-cell
+power, within the specification's 15% and 60%. The runs took 15, 17 and 18
+minutes on four cores.
+
+A static drop is linear in current, so the drop at 1.25 times a workload's
+power is its measured drop times 1.25.
+
+The specification's limit is 2% per rail at 1.25 times full-load power. At
+that power the block's own grid drops 1.761% on VDD and 1.974% on VSS, which
+is 88% and 99% of the limit. The drop of the chip's grid from its supply to
+the feed pins adds to these, because the block's figures take the feed pins
+as ideal sources. The block's sign-off limit of 1.6% at full load gives the
+block the whole 2%. If the 2% is the whole budget from the chip's supply to
+the cells, the chip's grid is left 0.24% (2.9 mV) on VDD and 0.03% (0.3 mV)
+on VSS. Feeding more of the TopMetal1 straps, or a block grid of lower
+resistance, would make room for the chip.
+
+Estimates
+^^^^^^^^^
+
+- Every power figure is an activity-based estimate from a gate-level run
+  without cell delays, so glitch power is left out.
+- The SRAM macros are the kit's, with Liberty views at all three corners. The
+  fast view is characterised at -55 C and is used for the -40 C fast corner.
+- The macro power of idle, and of the idle dies in half-bar, is understated.
+  In the idle run the bank enables are high in 6.4% of the cycles, against
+  94.1% at full load, so by access count the eight banks would draw about
+  6.8% of their 53.70 mW at full load, about 3.6 mW, where the run reports
+  0.04 mW for all 20 macros. In half-bar, the banks of the four idle dies
+  would draw about 1.7 mW (1/16 of 6.71 mW each), where 0.02 mW is reported.
+  Each bank is clocked through a root gate that is open only while its die
+  steps, and the reported figures fit a clock-pin power taken as the gated
+  clock's toggle rate times the probability of the enable, as if the two
+  were independent. By that count, idle draws about 14.5 mW in total and
+  half-bar about 83.6 mW. The standard-cell figures, which the targets use,
+  are not affected.
+
+Known weaknesses
+^^^^^^^^^^^^^^^^
+
+The verification document (*Verification*, section *Known weaknesses*) lists
+these:
+
+- "At most once" for a transfer cut by a core reset is checked only through
+  idempotent registers, so a write performed twice is not seen.
+- The unknown-value checks on ``reg_ack`` and ``reg_rdata`` fire only in a
+  four-state simulator.
+- Concurrent accesses whose outcome the interface leaves free are not tested.
+- No bench run simulates the four-lane build.
+- ``scan_out`` is not checked by the bench. The scan check covers it on the
+  netlist.
+
+These were found from the runs and constraints behind this manual:
+
+- The idle run's power window holds 10 columns and 592 cycles, and with them
+  11 idle steps, so the idle figures lean high by up to 9% of the part that
+  the steps draw.
+- No mode times a capture cycle (``scan_en`` low with ``scan_mode`` high).
+  The func mode times the same data paths at 8 ns with ``scan_mode`` low.
+- The flow's clock report has no typical corner, so the typical insertion
+  delay is known only from the timing model.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final layout into
+``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the merged layout, with the block's pin shapes on the drawing datatype
+   * - LEF
+     - the abstract: outline, pins and obstructions
+   * - Liberty
+     - the timing model at slow, typical and fast
+   * - netlists
+     - the final Verilog netlist
+   * - SPEF
+     - the extracted parasitics of each corner
+   * - SDC
+     - the constraints of each mode (func, shift, mbist)
+
+Updating the figures
+--------------------
+
+After the layout is rebuilt, these commands remake the figures, and each
+table above is replaced from the file named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tables
+     - command
+     - read from
+   * - outline, pin spans
+     - ``make final``
+     - ``build/pnr/results/ihp-sg13g2/fseq/base/6_final.def``
+   * - feed pins
+     - ``make feed-points``
+     - ``signoff/fseq.sources.toml``
+   * - insertion delay, skew, port registers
+     - ``make final``
+     - ``build/pnr/reports/ihp-sg13g2/fseq/base/6_clock.rpt``
+   * - chains
+     - ``make final``
+     - ``build/pnr/results/ihp-sg13g2/fseq/base/scan_chains.txt``
+   * - power and IR drop
+     - ``make workloads``
+     - its printed table, from ``report.json`` of each run
