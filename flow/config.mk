@@ -21,10 +21,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # floorplan
-# The outline follows the synthesized area, macros included, as a 4:1 strip.
-export CORE_UTILIZATION = 63
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN = 10
+# The core holds the synthesized area with macros, 3,597,596 um2, at 63% as a
+# 4:1 strip, in whole sites and rows: 9,957 sites of 0.48 um by 315 rows of
+# 3.78 um, 4,779.36 x 1,190.70 um. The die adds the 10 um margin, rounded up to
+# the site and row grid on each side.
+export CORE_AREA = 10.08 11.34 4789.44 1202.04
+export DIE_AREA = 0 0 4799.52 1213.38
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0

@@ -8,10 +8,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and TopMetal1
+# Each rail enters at six points only, so the current gathers in the few
+# TopMetal1 straps that hold a feed pin. TopMetal1 carries no signals, so its
+# straps are 18 um wide, which cuts the drop near the feeds. The via stacks down
+# to the rails stay 5.6 um wide (14 columns), as they block Metal2 to Metal4.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 31.5 -pitch 75.0 -offset 20.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid core -layer TopMetal1 -width 18.0 -spacing 19.5 -pitch 75.0 -offset 20.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 14
 
 # memories
 # Metal5 crosses each macro and lands on its Metal4 supply pins, which run upright

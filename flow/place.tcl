@@ -2,11 +2,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # root gates and their enable flops
-# Each root clock gate of a die pair takes its enable straight from a flop in
-# phase_seq, traced here through any buffers on the way.
+# Each root clock gate takes its enable straight from a flop, traced here through
+# any buffers on the way.
 set pairs {}
 foreach inst [$block getInsts] {
-  if {![regexp {g_pair\\?\[\d\\?\]\.u_pair\.u_cg_[^.]*\.u_cell$} [$inst getName]]} continue
+  if {![regexp {u_cg_[^.]*\.u_cell$} [$inst getName]]} continue
   set net [[$inst findITerm GATE] getNet]
   set driver ""
   while {$net ne "NULL" && $driver eq ""} {
@@ -37,16 +37,37 @@ proc distance {first second} {
   expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# The flop is moved onto its gate and legalised beside it, so that the late
-# enable has no distance to cover. Where the rows there are full, the gate
-# follows its flop instead.
+# A root gate drives one unit's leaf gates, registers and memories. It goes to
+# the centre of those sinks, so that the tree below it is short and even, and
+# its enable flop goes beside it, so that the late enable has no distance to
+# cover. The flop's own input then crosses the strip, with a whole cycle to do it.
+proc sink_centre {gate} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+    }
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+    incr count
+  }
+  list [expr {round($x / $count)}] [expr {round($y / $count)}]
+}
+
 foreach pair $pairs {
   lassign $pair gate flop
-  lassign [$gate getLocation] x y
+  lassign [sink_centre $gate] x y
+  $gate setLocation $x $y
   $flop setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
 }
 detailed_placement
 
+# Where the rows at the centre are full, legalisation can part the two. The
+# gate then follows its flop, which stays near the centre.
 set followed 0
 foreach pair $pairs {
   lassign $pair gate flop
@@ -57,6 +78,14 @@ foreach pair $pairs {
 }
 if {$followed} { detailed_placement }
 
-set farthest [tcl::mathfunc::max 0.0 {*}[lmap pair $pairs { distance {*}$pair }]]
-puts [format "root gates: %d enable flops beside their gates, %d gates moved to their flops, farthest %.1f um" \
-  [llength $pairs] $followed $farthest]
+set farthest_flop 0.0
+set farthest_centre 0.0
+foreach pair $pairs {
+  lassign $pair gate flop
+  set farthest_flop [expr {max($farthest_flop, [distance $gate $flop])}]
+  lassign [sink_centre $gate] x y
+  lassign [$gate getLocation] gate_x gate_y
+  set farthest_centre [expr {max($farthest_centre, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
+}
+puts [format "root gates: %d at the centre of their sinks (farthest %.1f um off), %d moved to their flops, enable flops beside them (farthest %.1f um)" \
+  [llength $pairs] $farthest_centre $followed $farthest_flop]

@@ -56,6 +56,40 @@ foreach inst [$block getInsts] {
   lassign [[lindex $members end] getLocation] x y
   lappend units($clock) [list $x $y $members]
 }
+
+# leaf groups
+# Flops that share a leaf clock net follow each other in the chain, so that a
+# shift path starts and ends on one branch of the tree and needs no hold cells.
+# Such a group takes the place of its centre; flops on larger nets keep their own.
+proc leaf_groups {units} {
+  set grouped {}
+  foreach unit $units {
+    lassign $unit x y members
+    set net [[[lindex $members 0] findITerm CLK] getNet]
+    if {[llength [$net getITerms]] > 17} {
+      lappend grouped [list $x $y $members]
+      continue
+    }
+    set key [$net getName]
+    dict lappend group_units $key $unit
+  }
+  if {[info exists group_units]} {
+    dict for {key members_of_group} $group_units {
+      set x 0.0
+      set y 0.0
+      foreach unit $members_of_group {
+        set x [expr {$x + [lindex $unit 0]}]
+        set y [expr {$y + [lindex $unit 1]}]
+      }
+      set x [expr {$x / [llength $members_of_group]}]
+      set y [expr {$y / [llength $members_of_group]}]
+      foreach unit $members_of_group { lappend grouped [list $x $y [lindex $unit 2]] }
+    }
+  }
+  return $grouped
+}
+set units(clk) [leaf_groups $units(clk)]
+set units(reg_clk) [leaf_groups $units(reg_clk)]
 foreach {prefix inst} [array get second_stage] {
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   lassign [$inst getLocation] x y

@@ -43,10 +43,13 @@ set height [expr {[$core dy] / $dbu}]
 set die_width [expr {[$die dx] / $dbu}]
 
 # outline and utilisation
-# The outline is set at 63% of the synthesized area. Scan, port buffers and
-# repair add to it by placement, so the placed figure may lie above that, up to 75%.
-verdict [expr {[setting CORE_UTILIZATION] == 63 && [setting CORE_ASPECT_RATIO] == 0.25}] outline/setting \
-  "CORE_UTILIZATION [setting CORE_UTILIZATION], CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO]"
+# The core is set at 63% of the synthesized area. Scan, port buffers and
+# repair add to it by placement, so the placed figure may lie above that, up to
+# 75%. The die adds a margin of 10 um, rounded up to the site and row grid.
+set margins [list [expr {([$core xMin] - [$die xMin]) / $dbu}] [expr {([$core yMin] - [$die yMin]) / $dbu}] \
+  [expr {([$die xMax] - [$core xMax]) / $dbu}] [expr {([$die yMax] - [$core yMax]) / $dbu}]]
+verdict [expr {[tcl::mathfunc::min {*}$margins] >= 10.0 && [tcl::mathfunc::max {*}$margins] <= 10.0 + 3.78}] outline/margin \
+  [format "die margins %.2f, %.2f, %.2f and %.2f um (10 to 13.78)" {*}$margins]
 verdict [expr {abs($width / $height - 4.0) <= 0.05}] outline/aspect [format "core %.1f x %.1f um, %.3f to 1" $width $height [expr {$width / $height}]]
 set area 0.0
 set macros {}

@@ -52,7 +52,8 @@ foreach prefix $interfaces {
 }
 
 # report
-set report [open $::env(REPORTS_DIR)/6_clock.rpt w]
+if {![info exists ::env(CLOCK_REPORT)]} { set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/6_clock.rpt }
+set report [open $::env(CLOCK_REPORT) w]
 puts $report [format "%-8s %-8s %8s %8s %8s %8s %8s %10s" corner clock sinks "least" mean latest skew "slew max"]
 foreach corner {slow fast} {
   foreach clock {clk reg_clk} {
@@ -90,4 +91,5 @@ foreach corner {slow fast} {
   }
 }
 close $report
-puts "clock report: $::env(REPORTS_DIR)/6_clock.rpt"
+puts "clock report: $::env(CLOCK_REPORT)"
+unset ::env(CLOCK_REPORT)
