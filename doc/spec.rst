@@ -511,13 +511,52 @@ the layout places each flop beside its gate. Synthesis adds leaf gates on the
 register banks with an enable. While BIST runs, every gate in front of a
 memory is open.
 
+Clock distribution
+^^^^^^^^^^^^^^^^^^
+
+``clk`` enters at the north centre of the strip and reaches 19,125 registers
+and 20 macros through the 38 root gates, 3,181 leaf gates and the 130 or so
+registers of the shared units that no gate holds. A root gate drives one
+unit of one slice, whose sinks lie within about 300 um of their centre, so
+the layout places each root gate at the centre of the sinks that it drives
+and its enable flop beside it. The flop's input then crosses up to 2.2 mm of
+the strip, with a whole cycle to do it.
+
+The tree is built from the pin with leaves of at most eight sinks within
+60 um (the kit's fanout limit) and a skew bound of 0.25 ns, and it balances
+every gated branch against the rest. The farthest register lies 3.6 mm from
+the pin along the routes, and the path to it crosses the tree above the root
+gate, the root gate and its tree, a leaf gate and a leaf driver. At about
+0.2 ns a stage at the slow corner that gives 2.2 to 2.5 ns of insertion after
+the tree and, with routed wires, 2.4 to 3.1 ns at the slow corner and 1.0 to
+1.35 ns at the fast one, with a skew of about 0.65 and 0.3 ns. The latest
+registers are those of the shared units near the pin, which the tree delays
+to match the gated branches. The registers of each port lie within 0.3 ns of
+the mean arrival, as the port budgets require. ``reg_clk`` has its own tree of
+89 registers at the register port, about 0.4 ns deep.
+
+A trunk drawn from the pin to the centre of each slice, with the tree below
+it only, would cut the insertion by about 0.3 ns, but the tree builder then
+needs every one of the 3,220 gated nets named, which it could not build in
+the memory of this machine. The runs are recorded in the run records (Clock
+distribution, hold repair and static drop).
+
+Scan chains take the flops of one leaf clock net one after another, so that
+most shift paths begin and end on one branch of the tree and need no hold
+cells.
+
 Floorplan
 ^^^^^^^^^
 
 The core is a 4:1 strip sized from the synthesized area at 63% utilization.
 The macros cover 1.726 mm2 (twelve 416.6 x 191.3 um and eight 702.8 x 137.0
-um) and the cells 1.872 mm2, so the core is 5.69 mm2, 4,779 x 1,191 um. The
-strip is cut into four die-pair slices of about 1,195 um, pair 0 at the west.
+um) and the cells 1.872 mm2, 3,597,596 um2 together, so the core is 5.71 mm2
+at 63%. In whole sites and rows it is 4,779.36 x 1,190.70 um (9,957 sites by
+315 rows), 5.69 mm2. The die adds a margin of 10 um, rounded up to the site
+and row grid (10.08 um at the sides, 11.34 um at the top and bottom), so it is
+4,799.52 x 1,213.38 um, 5,823,641 um2, within the outline limit of 5,830,000
+um2. The strip is cut into four die-pair slices of about 1,195 um, pair 0 at
+the west.
 
 .. list-table::
    :header-rows: 1
@@ -545,14 +584,20 @@ macros and the channels between slices are 254 um wide in rows B and C and
 north centre beside their pins, and the sensor input at the south centre.
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
 horizontal straps that cross every macro and join its Metal4 supply pins, and
-TopMetal1 vertical straps. Each rail enters through six TopMetal1 pins, three
-on each long edge at about W/6, W/2 and 5W/6. TopMetal2 is left to the chip.
+TopMetal1 vertical straps, 18 um wide at a pitch of 75 um for each rail. Each
+rail enters through six TopMetal1 pins, three on each long edge at about W/6,
+W/2 and 5W/6, so a sixth of the block's current runs along the strap under
+each pin. TopMetal1 carries no signals, and at 18 um those straps hold the
+static drop to about 0.6% at full load, against 1.6% with 6 um straps. The
+via stacks from the rails to TopMetal1 stay 5.6 um wide, so that Metal2 to
+Metal4 keep their tracks. TopMetal2 is left to the chip.
 
 Scan
 ^^^^
 
 Every flop is replaced by a scan flop after the floorplan and the chains are
-stitched by placement into 32 chains. Chains 0 to 30 hold the ``clk`` flops,
+stitched by placement into 32 chains, the flops of one leaf clock net
+together. Chains 0 to 30 hold the ``clk`` flops,
 616 to 618 each, and chain 31 the 89 ``reg_clk`` flops. No chain ends on a
 synchroniser's first stage.
 
