@@ -53,3 +53,30 @@ specification's uncertainty. Area is the cell area without macros.
      - 0
      - 0
      - 2.441
+   * - ``05-first-verdict.rst``
+     - ``c6fe255`` (layout of ``32afa56``)
+     - GDS, whole sign-off: FAIL on the die area goal
+     - +0.117
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2.441
+   * - ``06-clock-hold-ir.rst``
+     - working tree of ``0fc0a42``
+     - GDS, sign-off slack, clocks, power and IR
+     - +0.118
+     - 0
+     - +0.005 (before the fast-corner hold pass)
+     - 0
+     - 0
+     - -
+   * - ``07-signoff.rst``
+     - ``9355580``
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.132
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2.417
