@@ -59,6 +59,31 @@ open. The netlist without supplies holds 143,527 cells, which are the layout's
 cells less its 68,258 fill and decap cells. Every driver is annotated from
 each SPEF.
 
+Views of release 1.0
+--------------------
+
+The same targets ran in the clean clone of commit ``9355580`` on the layout
+that its whole sign-off passed (``07-signoff.rst``): ``make views``, ``make
+check-views`` and ``make check-views-case`` at four threads. All 44 items
+passed, and the four bad views failed as they should.
+
+::
+
+   pass  abstract/class: macro 'fseq' of class 'BLOCK', 4799.520 x 1213.380 um
+   pass  netlist/supplies: 210694 cells linked of 210694 in the layout, 0 supply pins open
+   pass  model/slow/paths: 2646 of 2646 port paths within 10 ps of flat timing, largest 8.1 ps (fire_line[28] setup)
+   pass  model/typ/paths: 2646 of 2646 port paths within 10 ps of flat timing, largest 3.2 ps (fire_line[18] setup)
+   pass  model/fast/paths: 2646 of 2646 port paths within 10 ps of flat timing, largest 2.4 ps (fire_line[18] setup)
+   views: 0 failed, tolerance 10 ps
+
+The GDS is 175.1 MB, the abstract 0.4 MB, each Liberty model 3.9 MB and each
+SPEF 278.6 MB. The written SDC of each mode, read back with all three corners
+loaded in one session, reads the fast corner's hold at -0.0036 ns, the same
+as the mode's own SDC in that session. With the three corners loaded, the
+mean clock arrival behind the port budgets mixes them; the sign-off, which
+times one corner a session, reads +0.067 ns. The integration notes say to
+time the block's SDC one corner a session.
+
 Timing model
 ------------
 

@@ -80,3 +80,12 @@ specification's uncertainty. Area is the cell area without macros.
      - 0
      - 0
      - 2.417
+   * - ``08-views.rst``
+     - ``12eacbf`` and ``9355580``
+     - hand-off views and their read-back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
