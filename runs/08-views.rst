@@ -77,12 +77,17 @@ passed, and the four bad views failed as they should.
    views: 0 failed, tolerance 10 ps
 
 The GDS is 175.1 MB, the abstract 0.4 MB, each Liberty model 3.9 MB and each
-SPEF 278.6 MB. The written SDC of each mode, read back with all three corners
-loaded in one session, reads the fast corner's hold at -0.0036 ns, the same
-as the mode's own SDC in that session. With the three corners loaded, the
-mean clock arrival behind the port budgets mixes them; the sign-off, which
-times one corner a session, reads +0.067 ns. The integration notes say to
-time the block's SDC one corner a session.
+SPEF 278.6 MB.
+
+The written SDC of each mode reads the fast corner's hold at -0.0036 ns on
+output ``fire_line[4]``, the same as the mode's own SDC in that session, and
+the same again in a session that loads the fast corner alone. The written
+file counts every port budget from one register clock pin, the one nearest
+the mean arrival over the three corners, where the sign-off counts them from
+each corner's own mean arrival and reads +0.067 ns as the worst hold. The
+files also named the slow library in each ``set_driving_cell``, so that a
+session without the slow corner could not read them; the script now names
+the cells alone, and a fast-corner session reads the file.
 
 Timing model
 ------------

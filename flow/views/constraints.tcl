@@ -29,6 +29,15 @@ read_sdc $::env(VIEWS_CONSTRAINTS)
 # clock pin, and sources nothing.
 write_sdc $::env(VIEWS_SDC)
 
+# The timer names the first corner's library in each set_driving_cell. The
+# cells are named alone, so that a session of any one corner reads the file.
+set file [open $::env(VIEWS_SDC)]
+set text [read $file]
+close $file
+set file [open $::env(VIEWS_SDC) w]
+puts -nonewline $file [regsub -all {(set_driving_cell) -library \S+} $text {\1}]
+close $file
+
 set report [open $::env(VIEWS_REPORT) w]
 foreach corner $corners {
   puts $report [format "slack %s setup %.4f hold %.4f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
