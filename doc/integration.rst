@@ -11,21 +11,24 @@ description (*Firing sequencer interface*). This manual gives what the chip
 needs to place, connect, clock, test and power the block.
 
 Each table of figures from a run names that run. Layout figures are taken
-from the layout of commit ``32afa56`` described in the run record *First
-whole sign-off*, and the section *Updating the figures* lists the command
-that remakes each table after the layout is rebuilt.
+from the layout of commit ``9355580`` and timing figures from the whole
+sign-off of that layout, described in the run record *Whole sign-off of the
+rebuilt layout*. The views are those that ``make views`` built from that
+layout, and the power figures come from ``make workloads`` on it. The section
+*Updating the figures* lists the command that remakes each table after the
+layout is rebuilt.
 
 Outline and layers
 ------------------
 
 The block is placed unrotated (R0), with its north edge toward the image
 pipeline and its south edge toward the printhead interface and its pads. The
-margin between core and outline is 10.08 um on the west, 10.14 um on the
-east, 11.34 um on the south and 12.86 um on the north side, and the pins and
-the TopMetal1 straps cross it to the outline. Coordinates below are in um
-from the lower-left corner of the outline.
+margin between core and outline is 10.08 um on the west and east sides and
+11.34 um on the south and north sides, and the pins and the TopMetal1 straps
+cross it to the outline. Coordinates below are in um from the lower-left
+corner of the outline.
 
-.. list-table:: Outline (final DEF)
+.. list-table:: Outline (final DEF of ``9355580``)
    :header-rows: 1
 
    * - item
@@ -34,8 +37,8 @@ from the lower-left corner of the outline.
      - size
    * - outline
      - (0, 0)
-     - (4,799.575, 1,214.895)
-     - 5.831 mm2
+     - (4,799.52, 1,213.38)
+     - 5.824 mm2
    * - core
      - (10.08, 11.34)
      - (4,789.44, 1,202.04)
@@ -45,7 +48,7 @@ Mirroring about the vertical axis (MY) keeps every pin on its edge but
 reverses the die order from west to east. Any other orientation moves the
 stream and register ports off the north edge.
 
-.. list-table:: Layers
+.. list-table:: Layers (final DEF of ``9355580``)
    :header-rows: 1
 
    * - layer
@@ -61,115 +64,149 @@ stream and register ports off the north edge.
      - supply straps along the strip, 6 um wide, and straps across every
        macro onto its Metal4 supply pins
    * - TopMetal1
-     - vertical supply straps over the full height, 6 um wide (VSS at
-       x = 30.08 + 75k, VDD at x = 67.58 + 75k), and the feed pins
+     - vertical supply straps over the full height, 18 um wide at a pitch of
+       75 um for each rail, and the feed pins. The straps are centred at
+       x = 30.08 + 75k for VSS (k = 0 to 63, up to 4,755.08) and at
+       x = 67.58 + 75k for VDD (k = 0 to 62, up to 4,717.58).
    * - TopVia2, TopMetal2
      - not used, left to the chip
 
 The block draws on every layer up to TopMetal1, so the chip routes over it
 on TopMetal2 alone. The project's TopMetal2 check
-(``make check-topmetal2``) finds no TopVia2 or TopMetal2 shape in the GDS.
+(``make check-topmetal2``) finds no TopVia2 or TopMetal2 shape in the GDS of
+``9355580``.
 
 Pins
 ^^^^
 
-Every signal pin sits on Metal4 at the north edge (y = 1,214.175 to 1,214.895)
+Every signal pin sits on Metal4 at the north edge (y = 1,212.66 to 1,213.38)
 or the south edge (y = 0 to 0.72). No pin is on the east or west edge. The
-spans below are the lowest and highest pin centres of each group in the final
-DEF. The fire outputs of die d are ``fire_data[128d+127:128d]``,
-``fire_addr[4d+3:4d]`` and ``fire_line[8d+7:8d]``, 140 pins under the die's
-half of its slice.
+fire outputs of die d are ``fire_data[128d+127:128d]``, ``fire_addr[4d+3:4d]``
+and ``fire_line[8d+7:8d]``, 140 pins under the die's half of its slice.
 
-.. list-table:: Pin spans (final DEF, layout of *First whole sign-off*)
+The floorplan script (``flow/floorplan.tcl``) gives each group a window,
+derived from the die centre (x = 2,399.76) and the core width. The flow
+places each pin again inside its window after placement. The pin columns below are the lowest and highest pin centres
+of each group in the final DEF.
+
+.. list-table:: Pin windows (``2_1_floorplan.log``) and pin spans (final
+   DEF), layout of ``9355580``
    :header-rows: 1
 
    * - edge
      - ports
      - pins
-     - x from
-     - x to
+     - window from
+     - window to
+     - pins from
+     - pins to
    * - north
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 66
+     - 2,099.76
+     - 2,239.76
      - 2,100.48
      - 2,239.68
    * - north
      - ``s_axis_*``
      - 37
-     - 2,287.68
+     - 2,249.76
+     - 2,374.76
+     - 2,286.72
      - 2,374.08
    * - north
      - ``clk``, ``reg_clk``, ``reg_rst_n``, ``rst_n`` (in that order)
      - 4
+     - 2,384.76
+     - 2,414.76
      - 2,411.52
      - 2,414.40
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
        ``reg_rdata``
      - 79
-     - 2,472.96
+     - 2,424.76
+     - 2,699.76
+     - 2,473.92
      - 2,699.52
    * - south
      - fire outputs of die 0
      - 140
-     - 58.56
+     - 30.08
+     - 587.50
+     - 56.64
      - 586.56
    * - south
      - fire outputs of die 1
      - 140
+     - 627.50
+     - 1,184.92
      - 627.84
      - 1,184.64
    * - south
      - fire outputs of die 2
      - 140
+     - 1,224.92
+     - 1,782.34
      - 1,224.96
      - 1,781.76
    * - south
      - fire outputs of die 3
      - 140
-     - 2,187.84
+     - 1,822.34
+     - 2,339.76
+     - 2,192.64
      - 2,339.52
    * - south
      - ``sns_*``
      - 21
+     - 2,359.76
+     - 2,439.76
      - 2,420.16
      - 2,439.36
    * - south
      - fire outputs of die 4
      - 140
+     - 2,459.76
+     - 2,977.18
      - 2,460.48
-     - 2,593.92
+     - 2,892.48
    * - south
      - fire outputs of die 5
      - 140
+     - 3,017.18
+     - 3,574.60
      - 3,017.28
      - 3,574.08
    * - south
      - fire outputs of die 6
      - 140
-     - 3,835.20
+     - 3,614.60
+     - 4,172.02
+     - 3,836.16
      - 4,171.20
    * - south
      - fire outputs of die 7
      - 140
+     - 4,212.02
+     - 4,769.44
      - 4,212.48
      - 4,748.16
 
-The floorplan script (``flow/floorplan.tcl``) sets wider windows, derived
-from the core width, and the flow places each pin again inside its window
-after placement. A rebuilt layout can therefore move pins within their
-windows, and the table must be read again from the new DEF.
+A rebuilt layout can move pins within their windows, and the pin columns must
+then be read again from the new DEF. The windows change only with the die.
 
 Supply
 ^^^^^^
 
-``VDD`` and ``VSS`` enter through six TopMetal1 pins each, 6 x 10 um, three on
+``VDD`` and ``VSS`` enter through six TopMetal1 pins each, 18 x 10 um, three on
 each long edge at about W/6, W/2 and 5W/6 of the outline. Each pin is the end
 of a TopMetal1 strap of its rail. The chip must reach each of them from its
 TopMetal2 grid through TopVia2. The static drop in *Power and IR drop* is
 computed with these twelve points as ideal sources.
 
-.. list-table:: Feed pins (centres, ``signoff/fseq.sources.toml``)
+.. list-table:: Feed pins (centres, ``signoff/fseq.sources.toml``, as in the
+   final DEF of ``9355580``)
    :header-rows: 1
 
    * - rail
@@ -179,27 +216,27 @@ computed with these twelve points as ideal sources.
    * - VSS
      - 780.080
      - 5.000
-     - 1,209.895
+     - 1,208.380
    * - VDD
      - 817.580
      - 5.000
-     - 1,209.895
+     - 1,208.380
    * - VDD
      - 2,392.580
      - 5.000
-     - 1,209.895
+     - 1,208.380
    * - VSS
      - 2,430.080
      - 5.000
-     - 1,209.895
+     - 1,208.380
    * - VDD
      - 3,967.580
      - 5.000
-     - 1,209.895
+     - 1,208.380
    * - VSS
      - 4,005.080
      - 5.000
-     - 1,209.895
+     - 1,208.380
 
 Every TopMetal1 strap runs the full height of the block, so the chip can also
 drop TopVia2 onto straps between the feed pins. That lowers the drop, but it
@@ -221,11 +258,39 @@ Clocks
 Both clock pins are on the north edge (``clk`` at x = 2,411.52, ``reg_clk``
 at x = 2,412.48). Every flop, clock gate and macro is clocked on the rising
 edge. ``clk`` reaches 19,125 register clock pins through 38 root gates and
-3,181 leaf clock gates, and ``reg_clk`` reaches 89.
+3,181 leaf clock gates, and ``reg_clk`` reaches 89. Each root gate is placed
+near the centre of the sinks that it drives, at most 146 um from it after
+detailed placement (``3_5_place_dp.log``).
+
+.. list-table:: Mean arrival at the register clock pins and the port register
+   farthest from it in ns, the same in every mode (check ``clocks`` of the
+   whole sign-off of ``9355580``)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - ``clk`` port register off the mean
+     - ``reg_clk`` mean
+     - ``reg_clk`` port register off the mean
+   * - slow
+     - 2.701
+     - 0.175
+     - 0.457
+     - 0.013
+   * - typical
+     - 1.740
+     - 0.129
+     - 0.291
+     - 0.009
+   * - fast
+     - 1.198
+     - 0.093
+     - 0.196
+     - 0.007
 
 .. list-table:: Insertion delay and skew at the register clock pins in ns,
-   macros and clock gates left out (``6_clock.rpt`` of the layout of
-   *First whole sign-off*)
+   macros and clock gates left out (flow's final report ``6_clock.rpt`` of
+   ``9355580``)
    :header-rows: 1
 
    * - corner
@@ -237,38 +302,39 @@ edge. ``clk`` reaches 19,125 register clock pins through 38 root gates and
      - largest clock-pin slew
    * - slow
      - ``clk``
-     - 2.404
-     - 2.588
-     - 2.959
-     - 0.554
-     - 0.096
+     - 2.514
+     - 2.702
+     - 3.060
+     - 0.546
+     - 0.113
    * - slow
      - ``reg_clk``
-     - 0.376
-     - 0.384
-     - 0.393
-     - 0.017
-     - 0.040
+     - 0.445
+     - 0.458
+     - 0.469
+     - 0.024
+     - 0.044
    * - fast
      - ``clk``
-     - 1.004
-     - 1.100
-     - 1.235
-     - 0.230
-     - 0.042
+     - 1.107
+     - 1.206
+     - 1.326
+     - 0.219
+     - 0.054
    * - fast
      - ``reg_clk``
-     - 0.168
-     - 0.174
-     - 0.182
-     - 0.014
-     - 0.019
+     - 0.190
+     - 0.197
+     - 0.201
+     - 0.012
+     - 0.020
 
-The typical corner is not in the flow's report. The Liberty timing model
-carries the insertion delay at all three corners.
+The flow's report has no typical corner, and it times the flow's own
+extraction, so its means differ from the sign-off's by up to 0.008 ns. The
+Liberty timing model carries the insertion delay at all three corners.
 
-.. list-table:: Port registers, farthest from the mean arrival of their clock
-   in ns (same report)
+.. list-table:: Port registers by interface, farthest from the mean arrival
+   of their clock in ns (same report)
    :header-rows: 1
 
    * - interface
@@ -277,27 +343,32 @@ carries the insertion delay at all three corners.
      - off the mean, fast
    * - ``s_axis_``
      - 206
-     - 0.169
-     - 0.092
+     - 0.188
+     - 0.099
    * - ``reg_``
      - 83
-     - 0.008
-     - 0.008
+     - 0.013
+     - 0.007
    * - ``fire_``
      - 1,120
-     - 0.184
+     - 0.144
      - 0.088
    * - ``sns_``
      - 129
-     - 0.109
-     - 0.077
+     - 0.101
+     - 0.041
+
+The flow's report puts the ``s_axis_`` registers 0.188 ns off the mean at the
+slow corner, where the sign-off puts no port register more than 0.175 ns off.
+The sign-off's figures are authoritative.
 
 Every port budget below counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The chip must deliver the edge at
 ``clk`` earlier than at its own interface registers by the mean insertion
-delay (2.588 ns at the slow corner, 1.100 ns at the fast corner), or time the
-interfaces with the timing model, which holds that delay. At the pin, the
-chip's clocks must meet the conditions that the block was signed off with:
+delay of the sign-off (2.701 ns at the slow, 1.740 ns at the typical and
+1.198 ns at the fast corner), or time the interfaces with the timing model,
+which holds that delay. At the pin, the chip's clocks must meet the
+conditions that the block was signed off with:
 
 .. list-table::
    :header-rows: 1
@@ -435,8 +506,57 @@ arrival at the block's registers. Every minimum is 0 ns.
 In func and mbist, ``scan_en`` and ``scan_mode`` are held at 0, and in shift
 both are held at 1. Inputs are driven as by ``sg13g2_buf_4`` and every output
 drives 20 fF. Timing is signed off with 5% OCV at the slow, typical and fast
-corners. The run record *First whole sign-off* gives the worst slack of each
-mode and corner.
+corners, each corner in a session of its own. In the table below, setup is
+the worst of the setup and output setup checks, and hold the worst of the
+hold and output hold checks. In shift both resets are held released, so
+recovery and removal are not timed there.
+
+.. list-table:: Worst slack in ns (check ``slack`` of the whole sign-off of
+   ``9355580``)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - recovery
+     - removal
+   * - func, mbist
+     - slow
+     - +0.132
+     - +0.124
+     - +0.454
+     - +0.372
+   * - func, mbist
+     - typical
+     - +1.899
+     - +0.104
+     - +2.863
+     - +0.201
+   * - func, mbist
+     - fast
+     - +2.481
+     - +0.067
+     - +3.441
+     - +0.115
+   * - shift
+     - slow
+     - +6.636
+     - +0.124
+     - not timed
+     - not timed
+   * - shift
+     - typical
+     - +7.203
+     - +0.104
+     - not timed
+     - not timed
+   * - shift
+     - fast
+     - +7.520
+     - +0.067
+     - not timed
+     - not timed
 
 Timing model
 ^^^^^^^^^^^^
@@ -457,11 +577,11 @@ Scan
 ----
 
 Every flop is a scan flop, stitched by placement into 32 chains with
-non-inverting paths from ``scan_in[n]`` to ``scan_out[n]``. No chain ends on
-the first stage of a synchroniser.
+non-inverting paths from ``scan_in[n]`` to ``scan_out[n]``. The flops of one
+leaf clock net follow each other in a chain. No chain ends on the first stage
+of a synchroniser.
 
-.. list-table:: Chains (``scan_chains.txt`` of the layout of *First whole
-   sign-off*)
+.. list-table:: Chains (``scan_chains.txt`` of the layout of ``9355580``)
    :header-rows: 1
 
    * - chains
@@ -522,7 +642,7 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
 
 .. list-table:: Power at the typical corner (mW) and static drop (% of the
    supply), runs ``idle``, ``half-bar`` and ``workload`` of ``make workloads``
-   on the layout of *First whole sign-off*
+   on the layout of ``9355580``
    :header-rows: 1
 
    * - workload
@@ -535,50 +655,51 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
      - VDD at 1.25 x
      - VSS at 1.25 x
    * - idle
-     - 10.95
-     - 10.91
-     - 5.69
+     - 11.89
+     - 11.85
+     - 6.62
      - 0.04
-     - 0.139 (1.67 mV)
-     - 0.134 (1.6 mV)
-     - 0.174
-     - 0.167
+     - 0.072 (0.859 mV)
+     - 0.063 (0.757 mV)
+     - 0.089
+     - 0.079
    * - half-bar
-     - 81.96
-     - 54.75
-     - 21.35
+     - 82.49
+     - 55.27
+     - 21.84
      - 27.22
-     - 0.895 (10.7 mV)
-     - 0.992 (11.9 mV)
-     - 1.119
-     - 1.240
+     - 0.351 (4.21 mV)
+     - 0.422 (5.06 mV)
+     - 0.438
+     - 0.527
    * - full load
-     - 155.21
-     - 100.81
-     - 37.58
-     - 54.40
-     - 1.409 (16.9 mV)
-     - 1.579 (18.9 mV)
-     - 1.761
-     - 1.974
+     - 156.37
+     - 101.96
+     - 38.46
+     - 54.41
+     - 0.497 (5.96 mV)
+     - 0.607 (7.28 mV)
+     - 0.621
+     - 0.759
 
 Clock is the part of the cells' power in the clock tree and the clock gates.
-Against full load, idle draws 10.8% and half-bar 54.3% of the standard-cell
-power, within the specification's 15% and 60%. The runs took 15, 17 and 18
-minutes on four cores.
+Against full load, idle draws 11.6% and half-bar 54.2% of the standard-cell
+power, within the specification's 15% and 60%. The runs took 13, 13 and 15
+minutes on four cores. The whole sign-off's own power and IR checks, which
+run the full-load workload, read the same 156.4 mW, 0.497% and 0.607%.
 
 A static drop is linear in current, so the drop at 1.25 times a workload's
 power is its measured drop times 1.25.
 
 The specification's limit is 2% per rail at 1.25 times full-load power. At
-that power the block's own grid drops 1.761% on VDD and 1.974% on VSS, which
-is 88% and 99% of the limit. The drop of the chip's grid from its supply to
-the feed pins adds to these, because the block's figures take the feed pins
-as ideal sources. The block's sign-off limit of 1.6% at full load gives the
-block the whole 2%. If the 2% is the whole budget from the chip's supply to
-the cells, the chip's grid is left 0.24% (2.9 mV) on VDD and 0.03% (0.3 mV)
-on VSS. Feeding more of the TopMetal1 straps, or a block grid of lower
-resistance, would make room for the chip.
+that power the block's own grid drops 0.621% (7.45 mV) on VDD and 0.759%
+(9.10 mV) on VSS, which is 31% and 38% of the limit. The drop of the chip's
+grid from its supply to the feed pins adds to these, because the block's
+figures take the feed pins as ideal sources. The block's sign-off limit of
+1.6% at full load gives the block the whole 2%. If the 2% is the whole budget
+from the chip's supply to the cells, the chip's grid is left 1.379% (16.5 mV)
+on VDD and 1.241% (14.9 mV) on VSS. Feeding more of the TopMetal1 straps would
+lower the block's share further.
 
 Estimates
 ^^^^^^^^^
@@ -590,14 +711,14 @@ Estimates
 - The macro power of idle, and of the idle dies in half-bar, is understated.
   In the idle run the bank enables are high in 6.4% of the cycles, against
   94.1% at full load, so by access count the eight banks would draw about
-  6.8% of their 53.70 mW at full load, about 3.6 mW, where the run reports
+  6.8% of their 53.71 mW at full load, about 3.6 mW, where the run reports
   0.04 mW for all 20 macros. In half-bar, the banks of the four idle dies
   would draw about 1.7 mW (1/16 of 6.71 mW each), where 0.02 mW is reported.
   Each bank is clocked through a root gate that is open only while its die
   steps, and the reported figures fit a clock-pin power taken as the gated
   clock's toggle rate times the probability of the enable, as if the two
-  were independent. By that count, idle draws about 14.5 mW in total and
-  half-bar about 83.6 mW. The standard-cell figures, which the targets use,
+  were independent. By that count, idle draws about 15.5 mW in total and
+  half-bar about 84.2 mW. The standard-cell figures, which the targets use,
   are not affected.
 
 Known weaknesses
@@ -622,8 +743,28 @@ These were found from the runs and constraints behind this manual:
   the steps draw.
 - No mode times a capture cycle (``scan_en`` low with ``scan_mode`` high).
   The func mode times the same data paths at 8 ns with ``scan_mode`` low.
-- The flow's clock report has no typical corner, so the typical insertion
-  delay is known only from the timing model.
+- The flow's clock report has no typical corner. At that corner the
+  sign-off gives the mean arrival and the port registers, and the least and
+  latest insertion delay are known only from the timing model.
+- The written SDC of each mode, read back on the netlist with all three
+  corners and their SPEFs loaded in one session, reads the fast corner's hold
+  at -0.0036 ns in every mode (items ``sdc/*/slack`` of the views
+  read-back), on output ``fire_line[4]`` in func, where the flow's final
+  report of the layout reads +0.070 ns. The read-back item passes because it compares
+  that figure with the mode's own constraints in the same session, which read
+  the same, and not with zero. A session that loads the fast corner alone
+  with the handed-off SPEF also reads -0.0036 ns (-0.0021 ns with the mode's
+  own constraints), so the figure rests on the flow's parasitics and on the
+  single register clock pin that the written file counts every port budget
+  from. The sign-off times one corner a session, with its own
+  extraction and each corner's own mean arrival, and reads +0.067 ns
+  (+0.102 ns at ``fire_line[4]``). The sign-off is authoritative. The chip
+  must time the block's SDC with one corner loaded in each session, as the
+  sign-off does, and note that with the handed-off SPEF the hold of the fire
+  outputs at the fast corner has no margin left. The SDC files built at
+  ``9355580`` name the slow library in every ``set_driving_cell``, which a
+  session without the slow corner cannot read, so that option must be
+  removed before such a session.
 
 Views
 -----
@@ -649,6 +790,11 @@ Views
    * - SDC
      - the constraints of each mode (func, shift, mbist)
 
+For the layout of ``9355580``, ``make check-views`` read every view back with
+no failed item. Every port path of the timing model lies within 10 ps of flat
+timing at each corner, the largest difference being 8.1 ps at the slow
+corner.
+
 Updating the figures
 --------------------
 
@@ -661,15 +807,21 @@ table above is replaced from the file named.
    * - tables
      - command
      - read from
-   * - outline, pin spans
+   * - outline, layers, pin spans
      - ``make final``
      - ``build/pnr/results/ihp-sg13g2/fseq/base/6_final.def``
+   * - pin windows
+     - ``make final``
+     - ``build/pnr/logs/ihp-sg13g2/fseq/base/2_1_floorplan.log``
    * - feed pins
      - ``make feed-points``
      - ``signoff/fseq.sources.toml``
-   * - insertion delay, skew, port registers
+   * - insertion delay, skew, port registers by interface
      - ``make final``
      - ``build/pnr/reports/ihp-sg13g2/fseq/base/6_clock.rpt``
+   * - mean arrival, port registers, worst slack
+     - ``make signoff``
+     - ``build/signoff-full/report.json``, checks ``clocks`` and ``slack``
    * - chains
      - ``make final``
      - ``build/pnr/results/ihp-sg13g2/fseq/base/scan_chains.txt``
