@@ -89,3 +89,12 @@ specification's uncertainty. Area is the cell area without macros.
      - 
      - 
      - 
+   * - ``09-release.rst``
+     - ``39c855a`` (layout of ``9355580``)
+     - GDS, release bars: SIGNOFF PASS
+     - +0.132
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2.417
