@@ -184,3 +184,4 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/bench.mk
 include scripts/workloads.mk
+include scripts/clock.mk
