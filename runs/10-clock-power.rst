@@ -274,16 +274,11 @@ registers have no reset.
 -----------
 
 Each attempt started from release 1.0's placement (``3_place.odb`` of commit
-``9355580``) and changed only what its line says; the hooks and settings are
-in ``flow/trials/`` (not part of the flow), run as, for example::
-
-   make BUILD=build/trial final THREADS=5 PRE_CTS_TCL=$PWD/flow/trials/clock_nets.tcl \
-     LEAF_GATE_LOAD_FF=0 "CTS_ARGS=-sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-     -max_skew 0.25 -max_slew 0.18 -no_inverters -apply_ndr full"
-
-with the place stage's key removed where the placement changed (``POST_GLOBAL_PLACE_TCL`` and
-``POST_DETAIL_PLACE_TCL`` set to ``flow/trials/place_leaf_centre.tcl``, which
-also puts each leaf gate at the centre of its registers). Clock power is the
+``9355580``) and changed only what its line says. The hooks are in
+``flow/trials/`` (not part of the flow), and the tree builder's settings of
+each attempt, with the commands that ran them, are listed in tools/README.rst
+(Clock tree trials). From A3 on, each leaf gate stands at the centre of its
+registers (``flow/trials/place_leaf_centre.tcl`` in the place stage). Clock power is the
 estimate described above (mW); skew and slew are at the slow corner (ns);
 slack is the flow's final report (setup at slow, hold at fast).
 
@@ -314,7 +309,7 @@ slack is the flow's final report (setup at slow, hold at fast).
      - not routed
      -
      -
-   * - A2: leaf gates whose registers and wire come to 26 fF or less are leaves of the tree (``set_cts_config -leaf_gates``, 532 gates)
+   * - A2: leaf gates whose registers and wire come to 26 fF or less end the tree and drive their registers (532 gates)
      - the same, where the gate can drive its registers
      - 8,949
      - 37.48
@@ -330,7 +325,7 @@ slack is the flow's final report (setup at slow, hold at fast).
      - not routed
      -
      -
-   * - A4: A3 with ``-max_slew 0.18``
+   * - A4: A3 with the tree's slew aim at 0.18 ns
      - a tree driven twice as hard as the slew limit asks
      - 5,639
      - 33.07
@@ -338,7 +333,7 @@ slack is the flow's final report (setup at slow, hold at fast).
      - 35.12
      - 0.665 / 0.221
      - +0.085 / +0.072
-   * - A5: gates centred, ``-max_slew 0.18``, no leaf marking
+   * - A5: gates centred, slew aim 0.18 ns, no gate ends the tree
      - the over-driven tree
      - 8,636
      - 31.88
@@ -354,7 +349,7 @@ slack is the flow's final report (setup at slow, hold at fast).
      - not routed
      -
      -
-   * - A7: A5 with ``-no_inverters``
+   * - A7: A5 built of buffers alone
      - the inverter pairs
      - 3,512
      - 31.79
@@ -378,7 +373,7 @@ slack is the flow's final report (setup at slow, hold at fast).
      - 33.20
      - 0.532 / 0.230
      - +0.106 / +0.073
-   * - A10: A9 with ``-max_slew 0.16``
+   * - A10: A9 with the slew aim at 0.16 ns
      - slew margin at the typical corner
      - 5,911
      - 33.57
@@ -415,8 +410,8 @@ What each decided:
   skew (0.532 ns), but 0.230 ns of routed slew at the slow corner.
 - A10: a slew aim of 0.16 to keep margin at the typical corner built a tree
   with one late branch (3.49 ns) and 1.13 ns of skew.
-- ``repair_clock_tree`` with a skew bound of 0.3 ns on A5's routed layout
-  undid its only round: its own measure of skew rose from 790 to 934 ps, with
+- The router's repair of a routed clock tree, with a skew bound of 0.3 ns on
+  A5's routed layout, undid its only round: its own measure of skew rose from 790 to 934 ps, with
   setup at -35.7 ps and hold at -161 ps in its trial.
 - Placement regions for the four die pairs, to keep each unit in its slice,
   could not be placed (GPL-0303): a region takes its members alone, and the

@@ -1,3 +1,5 @@
+# Trial of runs/10-clock-power.rst (attempt A6), not part of the flow; sourced
+# by flow/trials/clock_nets.tcl when CLONE_MIN_SINKS is set.
 # copies of the root gates, one for each slice that a unit's sinks reach
 # A root gate gates one unit of one die pair, but the placer spreads a unit's
 # registers over up to 2.5 mm of the strip, so each root gate's tree spanned

@@ -1,3 +1,6 @@
+# Trial of runs/10-clock-power.rst (attempts A3 to A10), not part of the flow:
+# flow/place.tcl with each leaf gate moved to the centre of its registers, run
+# as POST_GLOBAL_PLACE_TCL and POST_DETAIL_PLACE_TCL.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -59,7 +62,7 @@ proc sink_centre {gate} {
 }
 
 # A leaf gate goes to the centre of its registers, so that the net to them is
-# short enough for the gate to drive it without a tree below (flow/clock_nets.tcl).
+# short enough for the gate to drive it without a tree below (flow/trials/clock_nets.tcl).
 set leaf_gates 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue

@@ -1,3 +1,6 @@
+# Trial of runs/10-clock-power.rst, not part of the flow: placement regions,
+# run as PRE_GLOBAL_PLACE_SKIP_IO_TCL with SLICE_OVERLAP=100. Global placement
+# refused it (GPL-0303).
 # placement regions of the die pairs
 # Each die pair's logic is held to its slice of the strip, where its memories
 # and its dies' fire pins stand, with an overlap into the next slice. Without
