@@ -746,25 +746,21 @@ These were found from the runs and constraints behind this manual:
 - The flow's clock report has no typical corner. At that corner the
   sign-off gives the mean arrival and the port registers, and the least and
   latest insertion delay are known only from the timing model.
-- The written SDC of each mode, read back on the netlist with all three
-  corners and their SPEFs loaded in one session, reads the fast corner's hold
-  at -0.0036 ns in every mode (items ``sdc/*/slack`` of the views
-  read-back), on output ``fire_line[4]`` in func, where the flow's final
-  report of the layout reads +0.070 ns. The read-back item passes because it compares
-  that figure with the mode's own constraints in the same session, which read
-  the same, and not with zero. A session that loads the fast corner alone
-  with the handed-off SPEF also reads -0.0036 ns (-0.0021 ns with the mode's
-  own constraints), so the figure rests on the flow's parasitics and on the
-  single register clock pin that the written file counts every port budget
-  from. The sign-off times one corner a session, with its own
-  extraction and each corner's own mean arrival, and reads +0.067 ns
-  (+0.102 ns at ``fire_line[4]``). The sign-off is authoritative. The chip
-  must time the block's SDC with one corner loaded in each session, as the
-  sign-off does, and note that with the handed-off SPEF the hold of the fire
-  outputs at the fast corner has no margin left. The SDC files built at
-  ``9355580`` name the slow library in every ``set_driving_cell``, which a
-  session without the slow corner cannot read, so that option must be
-  removed before such a session.
+- The handed-off SDC files are written one mode and one corner at a time
+  (``fseq_<mode>_<corner>.sdc``), with each port budget as a number against
+  the clock's ideal edge at its pin: the budget plus that corner's mean
+  register clock arrival for an input, less it for an output, as the
+  specification counts them. Each file's header gives the two means. Read
+  back alone on the final netlist with its corner's SPEF, every file meets
+  setup and hold (``make check-views``, items ``sdc/<mode>/<corner>/met``);
+  at the fast corner the worst hold is +0.0445 ns, at ``fire_line[4]``. The
+  sign-off reads +0.102 ns there, because it counts that budget from the
+  early arrival of one register near the mean (1.15 ns), where the file
+  counts from the mean itself (1.206 ns). Release 1.0's first files counted
+  every budget from that one register's clock pin for all three corners, and
+  a timer that reads the pin's late arrival (1.27 ns) found -0.0021 ns there;
+  the files of this form replace them. A session must load the file's own
+  corner: another corner's means differ by up to 1.5 ns.
 
 Views
 -----
@@ -788,10 +784,12 @@ Views
    * - SPEF
      - the extracted parasitics of each corner
    * - SDC
-     - the constraints of each mode (func, shift, mbist)
+     - the constraints of each mode (func, shift, mbist) at each corner (slow,
+       typ, fast), ``fseq_<mode>_<corner>.sdc``
 
 For the layout of ``9355580``, ``make check-views`` read every view back with
-no failed item. Every port path of the timing model lies within 10 ps of flat
+no failed item (77 items with the SDC files of each corner, run record
+*Hand-off constraints by corner*). Every port path of the timing model lies within 10 ps of flat
 timing at each corner, the largest difference being 8.1 ps at the slow
 corner.
 

@@ -35,7 +35,9 @@ set modes {func shift mbist}
 # views
 set names [list fseq.gds fseq.lef fseq.v fseq_power.v]
 foreach corner $corners { lappend names fseq_$corner.lib fseq_$corner.spef }
-foreach mode $modes { lappend names fseq_$mode.sdc }
+foreach mode $modes {
+  foreach corner $corners { lappend names fseq_${mode}_$corner.sdc }
+}
 foreach name $names {
   set path $views/$name
   set size [expr {[file exists $path] ? [file size $path] : 0}]
@@ -176,27 +178,33 @@ foreach corner $corners {
 }
 
 # constraints
+# Each mode has a file for each corner, written with that corner alone loaded,
+# its port delays as numbers against the corner's mean clock arrival. Read back
+# alone on the flat netlist, its worst setup and hold slack must be met, since a
+# top-level owner times the block with it.
 foreach mode $modes {
-  set sdc [join [lines_of $views/fseq_$mode.sdc] \n]
-  set helpers [regexp -all -line {^\s*source\s|at_mean_arrival|mean_clock_arrival|/opt/} $sdc]
-  verdict [expr {[string length $sdc] > 0 && $helpers == 0}] sdc/$mode/alone "$helpers lines source a file or call a helper"
-
-  set warnings [lsearch -all -inline -regexp [lines_of $work/sdc_$mode.log] {\[(WARNING|ERROR) }]
-  set gaps [lsearch -all -inline -not -exact [lines_of $work/check_setup_$mode.rpt] {}]
-  verdict [expr {![llength $warnings] && ![llength $gaps]}] sdc/$mode/read \
-    "[llength $warnings] warnings [lrange $warnings 0 2], [llength $gaps] check_setup lines [lrange $gaps 0 2]"
-  set written [lines_of $work/constraints_$mode.rpt]
-  set read [lines_of $work/sdc_$mode.rpt]
-  set differ {}
   foreach corner $corners {
-    set before [lsearch -inline $written "slack $corner *"]
-    set after [lsearch -inline $read "slack $corner *"]
-    if {$before eq "" || $after eq "" || abs([lindex $before 3] - [lindex $after 3]) > 0.001 || abs([lindex $before 5] - [lindex $after 5]) > 0.001} {
-      lappend differ "$corner: [lrange $before 2 end] / [lrange $after 2 end]"
+    set view ${mode}_$corner
+    set sdc [join [lines_of $views/fseq_$view.sdc] \n]
+    set helpers [regexp -all -line {^\s*source\s|at_mean_arrival|mean_clock_arrival|/opt/} $sdc]
+    verdict [expr {[string length $sdc] > 0 && $helpers == 0}] sdc/$mode/$corner/alone "$helpers lines source a file or call a helper"
+
+    set warnings [lsearch -all -inline -regexp [lines_of $work/sdc_$view.log] {\[(WARNING|ERROR) }]
+    set gaps [lsearch -all -inline -not -exact [lines_of $work/check_setup_$view.rpt] {}]
+    verdict [expr {![llength $warnings] && ![llength $gaps]}] sdc/$mode/$corner/read \
+      "[llength $warnings] warnings [lrange $warnings 0 2], [llength $gaps] check_setup lines [lrange $gaps 0 2]"
+    set written [lines_of $work/constraints_$view.rpt]
+    set means [lsearch -inline $written "mean *"]
+    set after [lsearch -inline [lines_of $work/sdc_$view.rpt] "slack $corner *"]
+    verdict [expr {[llength $means] == 7 && [lindex $means 6] > 0}] sdc/$mode/$corner/budgets \
+      "[expr {[llength $means] == 7 ? "[lindex $means 6] port delays written against the mean clock arrival of clk [lindex $means 2] ns and reg_clk [lindex $means 4] ns" : "no port delays written"}]"
+    if {[llength $after] != 6 || ![string is double -strict [lindex $after 3]] || ![string is double -strict [lindex $after 5]]} {
+      verdict 0 sdc/$mode/$corner/met "unread slack line '$after'"
+      continue
     }
+    set met [expr {[lindex $after 3] >= 0.0 && [lindex $after 5] >= 0.0}]
+    verdict $met sdc/$mode/$corner/met "worst setup [lindex $after 3] ns, worst hold [lindex $after 5] ns"
   }
-  verdict [expr {![llength $differ]}] sdc/$mode/slack \
-    "[expr {[llength $differ] ? [join $differ {; }] : "worst slack as in the layout at every corner: [join [lmap line $read { lrange $line 1 end }] {; }]"}]"
 }
 
 # timing model against the flat layout

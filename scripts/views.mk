@@ -8,7 +8,7 @@ VIEWS_MODEL_SDC = $(VIEWS_WORK)/model_constraints/func.sdc
 
 VIEWS_FILES = $(VIEWS)/fseq.gds $(VIEWS)/fseq.lef $(VIEWS)/fseq.v $(VIEWS)/fseq_power.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/fseq_$(corner).lib $(VIEWS)/fseq_$(corner).spef) \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS)/fseq_$(mode).sdc)
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/fseq_$(mode)_$(corner).sdc))
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/fseq_$(corner).spef)
 
 .PHONY: views check-views check-views-case
@@ -64,16 +64,23 @@ $(VIEWS)/fseq_%.lib: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS)/fseq_%.spef $(VIEWS_MO
 	  VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_LIBERTY=$@ \
 	  $(call views_session,flow/views/model.tcl,$(VIEWS_WORK)/model_$*.log,$@)
 
-# constraints of each mode, written in the layout tool from the final layout
+# constraints of each mode and corner, written in the layout tool from the final
+# layout with that corner alone loaded, so that the port budgets count from that
+# corner's mean clock arrival
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
 $(VIEWS)/fseq_%.sdc: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_SPEFS) $(wildcard constraints/*.sdc) flow/views/constraints.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
-	VIEWS_MODE=$* LAYOUT_DATABASE=$(VIEWS_LAYOUT)/6_final.odb VIEWS_SPEF=$(VIEWS)/fseq_%s.spef \
-	  VIEWS_CONSTRAINTS=constraints/$*.sdc VIEWS_SDC=$@ VIEWS_REPORT=$(VIEWS_WORK)/constraints_$*.rpt \
+	VIEWS_MODE=$(call view_mode,$*) VIEWS_CORNER=$(call view_corner,$*) LAYOUT_DATABASE=$(VIEWS_LAYOUT)/6_final.odb \
+	  VIEWS_SPEF=$(VIEWS)/fseq_$(call view_corner,$*).spef VIEWS_CONSTRAINTS=constraints/$(call view_mode,$*).sdc \
+	  VIEWS_SDC=$@ VIEWS_REPORT=$(VIEWS_WORK)/constraints_$*.rpt \
 	  $(call views_session,flow/views/constraints.tcl,$(VIEWS_WORK)/constraints_$*.log,$@)
 
 # each view read back by a tool that takes it
 VIEWS_REPORTS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/flat_$(corner).rpt $(VIEWS_WORK)/model_$(corner).rpt) \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/sdc_$(mode).rpt) $(VIEWS_WORK)/power_netlist.rpt $(VIEWS_WORK)/gds.rpt
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/sdc_$(mode)_$(corner).rpt)) \
+  $(VIEWS_WORK)/power_netlist.rpt $(VIEWS_WORK)/gds.rpt
 
 $(VIEWS_WORK)/flat_%.rpt: $(VIEWS)/fseq.v $(VIEWS)/fseq_%.spef $(VIEWS_MODEL_SDC) scripts/views_flat.tcl scripts/views_paths.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -90,8 +97,8 @@ $(VIEWS_WORK)/model_%.rpt: $(VIEWS)/fseq_%.lib $(VIEWS)/fseq.lef $(VIEWS)/fseq.v
 
 $(VIEWS_WORK)/sdc_%.rpt: $(VIEWS)/fseq_%.sdc $(VIEWS)/fseq.v $(VIEWS_SPEFS) scripts/views_sdc.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
-	VIEWS_NETLIST=$(VIEWS)/fseq.v VIEWS_SPEF=$(VIEWS)/fseq_%s.spef VIEWS_SDC=$(VIEWS)/fseq_$*.sdc VIEWS_REPORT=$@ \
-	  VIEWS_CHECK_SETUP=$(VIEWS_WORK)/check_setup_$*.rpt \
+	VIEWS_CORNER=$(call view_corner,$*) VIEWS_NETLIST=$(VIEWS)/fseq.v VIEWS_SPEF=$(VIEWS)/fseq_$(call view_corner,$*).spef \
+	  VIEWS_SDC=$(VIEWS)/fseq_$*.sdc VIEWS_REPORT=$@ VIEWS_CHECK_SETUP=$(VIEWS_WORK)/check_setup_$*.rpt \
 	  $(call views_session,scripts/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,$@)
 
 $(VIEWS_WORK)/power_netlist.rpt: $(VIEWS)/fseq_power.v scripts/views_netlist.tcl
@@ -111,29 +118,35 @@ CHECK_VIEWS = tclsh scripts/check_views.tcl
 check-views: $(VIEWS_REPORTS)
 	$(CHECK_VIEWS) $(VIEWS_WORK) $(VIEWS) $(VIEWS_TOLERANCE_PS) signoff/fseq.sources.toml
 
-# Three bad views must fail: the slow model with the setup arc of
+# Four bad views must fail: the slow model with the setup arc of
 # s_axis_tdata[0] 0.3 ns longer, the abstract with one VDD feed pin off its
-# strap, and the mbist constraints naming a pin that the netlist lacks. The
-# other reports are the good run's.
+# strap, the slow mbist constraints naming a pin that the netlist lacks, and
+# the fast func constraints with 2 ns of hold uncertainty on clk, which read a
+# negative hold slack. The other reports are the good run's.
 VIEWS_CASE = $(VIEWS_WORK)/case
 
 check-views-case: $(VIEWS_REPORTS)
 	@rm -rf $(VIEWS_CASE) && mkdir -p $(VIEWS_CASE)
 	cp $(VIEWS_WORK)/*.rpt $(VIEWS_WORK)/*.log $(VIEWS_CASE)
-	rm $(VIEWS_CASE)/model_slow.rpt $(VIEWS_CASE)/abstract_lef.rpt $(VIEWS_CASE)/sdc_mbist.rpt $(VIEWS_CASE)/check_setup_mbist.rpt
+	rm $(VIEWS_CASE)/model_slow.rpt $(VIEWS_CASE)/abstract_lef.rpt $(VIEWS_CASE)/sdc_mbist_slow.rpt \
+	  $(VIEWS_CASE)/check_setup_mbist_slow.rpt $(VIEWS_CASE)/sdc_func_fast.rpt $(VIEWS_CASE)/check_setup_func_fast.rpt
 	awk -f tests/cases/views_setup_arc.awk $(VIEWS)/fseq_slow.lib > $(VIEWS_CASE)/fseq_slow.lib
 	awk -f tests/cases/views_feed_pin.awk $(VIEWS)/fseq.lef > $(VIEWS_CASE)/fseq.lef
-	awk -f tests/cases/views_sdc_pin.awk $(VIEWS)/fseq_mbist.sdc > $(VIEWS_CASE)/fseq_mbist.sdc
+	awk -f tests/cases/views_sdc_pin.awk $(VIEWS)/fseq_mbist_slow.sdc > $(VIEWS_CASE)/fseq_mbist_slow.sdc
+	awk -f tests/cases/views_sdc_hold.awk $(VIEWS)/fseq_func_fast.sdc > $(VIEWS_CASE)/fseq_func_fast.sdc
 	VIEWS_CORNER=slow VIEWS_LIBERTY=$(VIEWS_CASE)/fseq_slow.lib VIEWS_LEF=$(VIEWS_CASE)/fseq.lef VIEWS_NETLIST=$(VIEWS)/fseq.v \
 	  VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_WORK=$(VIEWS_CASE) VIEWS_REPORT=$(VIEWS_CASE)/model_slow.rpt \
 	  $(call views_session,scripts/views_model.tcl,$(VIEWS_CASE)/model_read_slow.log,$(VIEWS_CASE)/model_slow.rpt)
-	VIEWS_NETLIST=$(VIEWS)/fseq.v VIEWS_SPEF=$(VIEWS)/fseq_%s.spef VIEWS_SDC=$(VIEWS_CASE)/fseq_mbist.sdc \
-	  VIEWS_REPORT=$(VIEWS_CASE)/sdc_mbist.rpt VIEWS_CHECK_SETUP=$(VIEWS_CASE)/check_setup_mbist.rpt \
-	  $(call views_session,scripts/views_sdc.tcl,$(VIEWS_CASE)/sdc_mbist.log,$(VIEWS_CASE)/sdc_mbist.rpt)
+	VIEWS_CORNER=slow VIEWS_NETLIST=$(VIEWS)/fseq.v VIEWS_SPEF=$(VIEWS)/fseq_slow.spef VIEWS_SDC=$(VIEWS_CASE)/fseq_mbist_slow.sdc \
+	  VIEWS_REPORT=$(VIEWS_CASE)/sdc_mbist_slow.rpt VIEWS_CHECK_SETUP=$(VIEWS_CASE)/check_setup_mbist_slow.rpt \
+	  $(call views_session,scripts/views_sdc.tcl,$(VIEWS_CASE)/sdc_mbist_slow.log,$(VIEWS_CASE)/sdc_mbist_slow.rpt)
+	VIEWS_CORNER=fast VIEWS_NETLIST=$(VIEWS)/fseq.v VIEWS_SPEF=$(VIEWS)/fseq_fast.spef VIEWS_SDC=$(VIEWS_CASE)/fseq_func_fast.sdc \
+	  VIEWS_REPORT=$(VIEWS_CASE)/sdc_func_fast.rpt VIEWS_CHECK_SETUP=$(VIEWS_CASE)/check_setup_func_fast.rpt \
+	  $(call views_session,scripts/views_sdc.tcl,$(VIEWS_CASE)/sdc_func_fast.log,$(VIEWS_CASE)/sdc_func_fast.rpt)
 	@if $(CHECK_VIEWS) $(VIEWS_CASE) $(VIEWS) $(VIEWS_TOLERANCE_PS) signoff/fseq.sources.toml > $(VIEWS_CASE)/check.log; then \
-	  echo "the views check passed a longer setup arc, a misplaced feed pin and a missing pin"; false; fi
+	  echo "the views check passed a longer setup arc, a misplaced feed pin, a missing pin and a hold miss"; false; fi
 	@grep "^FAIL\|^views:" $(VIEWS_CASE)/check.log
-	@for item in "model/slow/s_axis_tdata\[0\]/setup" abstract/feed/VDD gds/pins sdc/mbist/read; do \
+	@for item in "model/slow/s_axis_tdata\[0\]/setup" abstract/feed/VDD gds/pins sdc/mbist/slow/read sdc/func/fast/met; do \
 	  grep -q "^FAIL  $$item:" $(VIEWS_CASE)/check.log || { echo "the bad views did not fail $$item"; false; }; \
 	done
-	@echo "tests/cases/views_setup_arc.awk, views_feed_pin.awk and views_sdc_pin.awk fail as they should"
+	@echo "tests/cases/views_setup_arc.awk, views_feed_pin.awk, views_sdc_pin.awk and views_sdc_hold.awk fail as they should"
