@@ -155,3 +155,118 @@ are named by their plusargs (``test=pages``); CI and sign-off run all of them.
        and ``reg_rdata`` change only on ``reg_clk`` edges.
      - the crossings check (no asynchronous clear from ``rst_n`` on a
        ``reg_clk`` flop); ``test=resets``
+
+Leaf gates on registers enabled most of the time
+------------------------------------------------
+
+The clock power record of release 1.0 (run record *Clock power, skew and
+cells of release 1.0*) found 1,330 leaf gates, holding 7,730 registers, that
+pass 80% or more of the clock edges at full load, at 3.43 mW of their own
+internal power. A change was proposed for release 1.1: synthesis gives these
+registers no clock gate, their enable becomes a multiplexer on D, and their
+root gate's tree clocks them. It was reviewed before it was built, against
+the specification, the RTL and the activity and timing of release 1.0's
+sign-off runs. One trial synthesis with the register list ran while the
+review went on, only to see that synthesis matches the names (1,889 gates
+against 3,219); nothing was laid out. Three findings block the change, so it
+was not built, and the rows below stay open for a later release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - finding
+     - severity
+     - disposition
+     - test or run that settles it
+   * - G1
+     - The list holds the memories' read-capture registers (256 line-buffer
+       ``rdata`` and 256 bank ``a_rdata`` bits), in front of which the
+       specification (SRAM access budget) allows no logic. The bank capture
+       had +0.154 ns of setup at the slow corner in release 1.0.
+     - blocking
+     - not built; these registers must stay off any such list
+     - setup at slow in func and mbist on those endpoints
+   * - G2
+     - Idle power would rise. The stream unit's 14 leaf gates (82 registers)
+       pass 98% of edges at full load and none in idle, while its root gate
+       runs every idle cycle; ungated, they would add about 0.45 mW to idle
+       (estimate), more than all 1,330 gates draw there (0.27 mW).
+     - blocking
+     - not built; a register qualifies only by its ratio in every workload
+       in which its root gate runs
+     - the power check on idle, half-bar and full load against release 1.0
+   * - G3
+     - Only 824 of the gates (4,824 registers, the lanes, the bank capture
+       and the width sums) pass 16 of every 17 edges in all three workloads;
+       the mapper's gates pass 0.83 to 0.85 or 1.0 and their roots never run
+       in idle.
+     - note
+     - the proposal's claim was too broad
+     - a table of pass ratio by unit and workload
+   * - G4
+     - The full-load saving was not shown: the multiplexers' own power, the
+       leaf buffers that the 7,730 registers still need and the delay cells
+       that balance them were left out. Even the proposal's -3.7 mW leaves
+       clock power near 35 mW on release 1.0's tree.
+     - must be tested
+     - open
+     - ``make clock-estimate`` and the power check on a trial build
+   * - G5
+     - Lane ``write_data`` (+0.145 ns) is the second-worst setup endpoint,
+       and its enable would join its data logic; 73 listed endpoints have
+       less than 0.6 ns.
+     - must be tested
+     - open
+     - setup at slow on those endpoints in a routed trial
+   * - G6
+     - Scan chains are stitched by leaf clock net. Ungated registers would
+       hang on root nets of 300 to 650 sinks and be chained by place alone;
+       4,266 of them already have under 0.2 ns of hold at the fast corner.
+     - must be tested
+     - open
+     - hold at fast in func and shift, hold cells against release 1.0's
+       4,107, the scan shift simulation
+   * - G7
+     - 7,730 ``sg13g2_mux2_1`` take 0.140 mm2, 7.5% of the cell area, not 3%;
+       a trial synthesis with the list gave 123,237 cells against 108,415.
+     - must be tested
+     - open
+     - utilization in the floorplan check and the repair cell count
+   * - G8
+     - The list was drawn from one activity file of release 1.0 and from the
+       leaf gates themselves, so a netlist built with it yields another
+       list, and nothing checks that an entry still names a register.
+     - blocking
+     - not built; a committed list by RTL register with a check that fails
+       on an entry that matches none or on a listed register that keeps a gate
+     - that check in CI
+   * - G9
+     - Function should hold (a multiplexer feeding Q back acts as the gated
+       clock, with asynchronous reset, in scan and in BIST), but that rests
+       on reasoning.
+     - must be tested
+     - open
+     - eqcheck of the routed netlist, the bench and BIST on the final
+       netlist, the four-state check
+   * - G10
+     - The gating count would stay at 98.8% because every register stays
+       behind a root gate, though the lane and width roots are open every
+       cycle at full load.
+     - note
+     - the specification must say that the count is structural
+     - the gating check on a trial netlist
+   * - G11
+     - The specification gives one leaf gate to every enabled register bank,
+       3,181 leaf gates, and scan chains by leaf clock net; it would no
+       longer match.
+     - note
+     - the specification changes with the design
+     - this review of the specification's text
+   * - G12
+     - Where a root gate never runs, a gate has no pass ratio (the BIST
+       unit's 9 gates at full load, the mapper in idle).
+     - note
+     - a generator must report such gates, not skip them
+     - a generator run on the idle activity

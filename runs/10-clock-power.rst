@@ -382,6 +382,31 @@ slack is the flow's final report (setup at slow, hold at fast).
      - 1.130 / 0.206
      - +0.082 / +0.072
 
+   * - A11: A9's tree settings, with each die pair's cells held to its slice in global placement (a 200 um band at the centre left to the shared units), on a netlist whose cells carry their module's path
+     - root trees spread over 1 to 2.5 mm
+     - 3,227
+     - not comparable
+     - 0.272 / 0.205
+     - failed global route
+     -
+     -
+   * - A12: A9 with the LEF's cut resistance in the estimates before the tree
+     - the estimate's low cut resistance
+     - 3,253
+     - 39.17
+     - 0.265 / 0.198
+     - 40.49
+     - 1.494 / 0.222
+     - +0.110 / +0.072
+   * - A13: A9 with a sink slew limit of 0.2 ns beside the slew aim of 0.18 ns
+     - slew margin at the registers alone
+     - 5,867
+     - 46.75
+     - 0.279 / 0.169
+     - 47.84
+     - 0.773 / 0.190
+     - +0.067 / +0.074
+
 What each decided:
 
 - A1: with only the clock pins' and root gates' nets named, the builder built
@@ -414,9 +439,23 @@ What each decided:
   A5's routed layout, undid its only round: its own measure of skew rose from 790 to 934 ps, with
   setup at -35.7 ps and hold at -161 ps in its trial.
 - Placement regions for the four die pairs, to keep each unit in its slice,
-  could not be placed (GPL-0303): a region takes its members alone, and the
-  flat netlist's 80,000 cells without a hierarchical name cannot be given to a
-  pair; regions that cover the core leave the others no room.
+  could not be placed at first (GPL-0303): a region takes its members alone,
+  and the flat netlist's 80,000 cells without a hierarchical name cannot be
+  given to a pair; regions that cover the core leave the others no room.
+- A11 synthesized the same RTL with every cell named after its module's path
+  (109,220 cells, area +0.08%), so that each pair's 25,594 cells could be
+  held to its slice, with the 6,864 cells of the shared units in a 200 um band
+  at the centre, under their pins, and the regions removed after global
+  placement. Global routing failed with congestion (GRT-0116): 17% of the die
+  asked for more than detailed routing can fill, up to 232% near the sensor
+  pins at the south centre, where 2,425 nets had to cross one edge. The
+  clock estimate is not comparable there, because the new cell names miss the
+  activity file's. Rejected; the units' spread follows their connections to
+  the shared units and across pairs.
+- A12: the LEF's 20 ohms a cut in the estimates made the tree larger (39.17 mW
+  after the tree) and its routed skew 1.49 ns. Rejected.
+- A13: a separate slew limit at the registers made the tree buffer far more
+  (46.75 mW after the tree). Rejected.
 
 Decision
 --------
@@ -425,7 +464,7 @@ No attempt met a target of release 1.1 (clock power at most 30 mW, total at
 most 148 mW, routed skew at most 0.35 ns):
 
 - Clock power, best 33.20 mW (A9, estimate); the routed attempts A4 to A10
-  (A8 aside) lie 3.2 to 5.2 mW above the target. What remains: the leaf gates' own internal power
+  (A8 aside) lie 3.2 to 5.2 mW above the target, A12 and A13 higher. What remains: the leaf gates' own internal power
   (7.0 mW, of which 3.43 mW in the 1,330 gates that pass 80% or more of the
   edges at full load) and the root level's trees over units spread across
   1 to 2.5 mm. Both are causes in the clocking that the specification
@@ -434,8 +473,18 @@ most 148 mW, routed skew at most 0.35 ns):
   structure that is reviewed before it is built.
 - Total power, best about 150.7 mW (release 1.0's 156.37 mW less A9's 5.66 mW).
 - Routed skew, best 0.532 ns (A9); the tree's skew is 0.19 to 0.30 ns in every
-  attempt, and routing adds 0.25 to 0.83 ns that the tree cannot see, with
+  attempt, and routing adds 0.25 to 1.23 ns that the tree cannot see, with
   0.18 ns between two runs that differ only in small placement moves.
+
+The remaining leaf-gate cost was taken up as a change to the clock gate
+structure: registers whose leaf gate passes most edges would lose it. Its
+review (*Design review*, Leaf gates on registers enabled most of the time)
+found three blocking faults (memory capture registers on the list, idle power
+that would rise, a list that could not be kept in step), and it was not built.
+The gates that pass 16 of every 17 edges in all three workloads number 824
+and draw 2.94 mW of internal power at full load, some of them on the memory
+capture registers that must keep their gates. Even saved whole, that leaves
+A9 at 30.26 mW, above the target, before the multiplexers' own power.
 
 The best attempt (A9) would save about 5.7 mW of clock power and 6,500 cells,
 but its routed clock slew sits at the sign-off limit at the typical corner and
