@@ -98,3 +98,22 @@ specification's uncertainty. Area is the cell area without macros.
      - 0
      - 0
      - 2.417
+   * - ``10-clock-power.rst``
+     - ``b31c413`` to ``7ceb4e2`` (layout of ``9355580`` and 13 trials)
+     - clock record of release 1.0; trials to GDS in the flow (A11 failed
+       global route); best trial A9: flow's report
+     - +0.106 (A9)
+     - 0
+     - +0.073 (A9)
+     - A11: 17% of the die over capacity
+     - 0
+     - -
+   * - ``11-views-sdc.rst``
+     - ``76fb9fa`` (layout of ``9355580``)
+     - hand-off views, SDC per mode and corner
+     -
+     -
+     -
+     -
+     -
+     -
