@@ -277,8 +277,9 @@ Each attempt started from release 1.0's placement (``3_place.odb`` of commit
 ``9355580``) and changed only what its line says. The hooks are in
 ``flow/trials/`` (not part of the flow), and the tree builder's settings of
 each attempt, with the commands that ran them, are listed in tools/README.rst
-(Clock tree trials). From A3 on, each leaf gate stands at the centre of its
-registers (``flow/trials/place_leaf_centre.tcl`` in the place stage). Clock power is the
+(Clock tree trials). From A3 to A10, each leaf gate stands at the centre of
+its registers (``flow/trials/place_leaf_centre.tcl`` in the place stage); A11
+was placed anew and A12 and A13 on release 1.0's placement. Clock power is the
 estimate described above (mW); skew and slew are at the slow corner (ns);
 slack is the flow's final report (setup at slow, hold at fast).
 
@@ -390,7 +391,7 @@ slack is the flow's final report (setup at slow, hold at fast).
      - failed global route
      -
      -
-   * - A12: A9 with the LEF's cut resistance in the estimates before the tree
+   * - A12: A9's tree settings with the LEF's cut resistance in the estimates before the tree, on release 1.0's placement (leaf gates not moved)
      - the estimate's low cut resistance
      - 3,253
      - 39.17
@@ -398,7 +399,7 @@ slack is the flow's final report (setup at slow, hold at fast).
      - 40.49
      - 1.494 / 0.222
      - +0.110 / +0.072
-   * - A13: A9 with a sink slew limit of 0.2 ns beside the slew aim of 0.18 ns
+   * - A13: A9's tree settings with a sink slew limit of 0.2 ns beside the slew aim of 0.18 ns, on release 1.0's placement
      - slew margin at the registers alone
      - 5,867
      - 46.75
