@@ -408,6 +408,15 @@ slack is the flow's final report (setup at slow, hold at fast).
      - 0.773 / 0.190
      - +0.067 / +0.074
 
+   * - A14: A9 with a ``sg13g2_buf_16`` at the root of the tree
+     - A9's weak trunk: its root cell drove 147 fF with 0.25 ns of slew and each trunk stage took about 0.39 ns
+     - 3,785
+     - 32.66
+     - 0.283 / 0.194
+     - 34.25
+     - 0.688 / 0.219
+     - +0.072 / +0.071
+
 What each decided:
 
 - A1: with only the clock pins' and root gates' nets named, the builder built
@@ -457,6 +466,9 @@ What each decided:
   after the tree) and its routed skew 1.49 ns. Rejected.
 - A13: a separate slew limit at the registers made the tree buffer far more
   (46.75 mW after the tree). Rejected.
+- A14: a strong root cell cut the insertion after the tree from 2.59 to
+  2.28 ns, but routed, the skew rose to 0.688 ns and setup fell to +0.072 ns.
+  Rejected.
 
 Decision
 --------
@@ -465,7 +477,7 @@ No attempt met a target of release 1.1 (clock power at most 30 mW, total at
 most 148 mW, routed skew at most 0.35 ns):
 
 - Clock power, best 33.20 mW (A9, estimate); the routed attempts A4 to A10
-  (A8 aside) lie 3.2 to 5.2 mW above the target, A12 and A13 higher. What remains: the leaf gates' own internal power
+  (A8 aside) and A14 lie 3.2 to 5.2 mW above the target, A12 and A13 higher. What remains: the leaf gates' own internal power
   (7.0 mW, of which 3.43 mW in the 1,330 gates that pass 80% or more of the
   edges at full load) and the root level's trees over units spread across
   1 to 2.5 mm. Both are causes in the clocking that the specification
