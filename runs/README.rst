@@ -117,3 +117,12 @@ specification's uncertainty. Area is the cell area without macros.
      -
      -
      -
+   * - ``12-drc-extra-rules.rst``
+     - layout of ``9355580``
+     - DRC with the kit's extra rules: pass, no marker
+     -
+     -
+     -
+     -
+     - 0
+     -

@@ -3,8 +3,9 @@ design = "design.json"
 patience = 3
 
 # The DRC deck's extra rules run on a single core; on this 5.8 mm2 die one of
-# their six parts had not ended after 100 minutes. A release of over 10,000
-# cells leaves them out, and every run prints that they are left out.
+# their six parts takes 87 minutes. A release of over 10,000 cells leaves them
+# out, and every run prints that they are left out. signoff/fseq-drc.toml runs
+# them alone.
 [decks]
 extra_rules = false
 
