@@ -270,3 +270,80 @@ was not built, and the rows below stay open for a later release.
      - note
      - a generator must report such gates, not skip them
      - a generator run on the idle activity
+
+A revised rule answered G1 and G2 in itself: a gate qualifies only if it
+passes 90% or more of its clock edges in every workload in which its clock
+runs, and no register that loads a memory's read data directly is listed.
+It selects 260 register vectors, 4,952 bits behind 844 leaf gates (the lanes'
+pipeline registers, the width units' ``zone_sum`` and the fire builders'
+``line_word`` and ``line_late``). Its review, again before any build, found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - finding
+     - severity
+     - disposition
+     - test or run that settles it
+   * - G13
+     - The 844 gates draw 2.84 mW of internal power at full load, but one
+       more clock edge on 4,586 flops costs about 0.7 to 1.1 mW and 4,952
+       multiplexers about 1.1 mW (estimates from the typical library and the
+       listed flops' measured toggles), leaving about 0.6 to 1 mW at full
+       load, 0.4 mW at half-bar and 0.1 mW in idle: within the routed tree's
+       run-to-run spread.
+     - must be tested
+     - not built
+     - the power check on all three workloads against a rebuild of release
+       1.0's flow
+   * - G14
+     - The gates' power leaves the clock group while the multiplexers' and
+       the extra edges' land in other groups, so clock power falls by more
+       than the total; even the whole 2.84 mW leaves the best tree above
+       30 mW.
+     - note
+     - judge by standard-cell power per workload
+     - the power-ratios check
+   * - G15
+     - ``write_data`` (+0.145 ns) and ``zone_sum`` (+0.371 ns, across two
+       root gates) would gain a multiplexer on paths without margin to
+       spare, and the rule sets no slack floor.
+     - must be tested
+     - keep them gated, or set a floor
+     - setup at slow in func and mbist in a routed trial
+   * - G16
+     - About 0.064 mm2 more cell area on the fixed outline takes placed
+       utilization from 72.8% to about 74% before repair.
+     - must be tested
+     - open
+     - the floorplan check on a trial
+   * - G17
+     - The list can only come from release 1.0's layout and runs; a netlist
+       built with it yields another list, a later enable change leaves an
+       entry that still matches a name, and bracketed names may be read as
+       patterns by synthesis.
+     - must be tested
+     - open
+     - a CI check on the count of leaf-gated flops and on each listed
+       enable's duty in the trial's workloads
+   * - G18
+     - The release criterion, no figure worse than release 1.0's, fails by
+       construction on cell count and area, and slack, skew and clock power
+       move from run to run by more than the expected saving.
+     - blocking
+     - not built
+     - figures and margins named before a trial
+   * - G19
+     - During BIST the lane and map roots open while the listed registers'
+       enables stay low, so the rule holds only because no BIST activity was
+       given; the ratio of 1.0 for ``line_word`` comes from sustained
+       windows that leave out page starts and ends.
+     - note
+     - say why BIST is outside the rule
+     - the generator on BIST and ``test=pages`` activity
+
+With a net saving of about 1 mW at full load by the review's estimate and a
+release criterion that it cannot meet, the revised change was not built
+either.

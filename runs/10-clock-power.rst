@@ -494,10 +494,12 @@ structure: registers whose leaf gate passes most edges would lose it. Its
 review (*Design review*, Leaf gates on registers enabled most of the time)
 found three blocking faults (memory capture registers on the list, idle power
 that would rise, a list that could not be kept in step), and it was not built.
-The gates that pass 16 of every 17 edges in all three workloads number 824
-and draw 2.94 mW of internal power at full load, some of them on the memory
-capture registers that must keep their gates. Even saved whole, that leaves
-A9 at 30.26 mW, above the target, before the multiplexers' own power.
+A revised rule (a gate qualifies only at 90% or more of its edges in every
+workload in which its clock runs, and no memory capture register is listed)
+selects 844 gates with 2.84 mW of internal power at full load; its review
+puts the net saving at about 0.6 to 1 mW once the multiplexers and the
+registers' extra edges are counted, and it was not built either. Even the
+whole 2.84 mW would leave A9 above 30 mW.
 
 The best attempt (A9) would save about 5.7 mW of clock power and 6,500 cells,
 but its routed clock slew sits at the sign-off limit at the typical corner and
