@@ -469,6 +469,11 @@ What each decided:
 - A14: a strong root cell cut the insertion after the tree from 2.59 to
   2.28 ns, but routed, the skew rose to 0.688 ns and setup fell to +0.072 ns.
   Rejected.
+- A15: telling global placement not to spread registers along long late
+  paths, to test whether that spreads the units, gave a placement identical
+  byte for byte to release 1.0's (and to A3's with the leaf gates centred),
+  so the units' spread does not come from that step. The same runs show that
+  the placement rebuilds exactly.
 
 Decision
 --------
