@@ -248,7 +248,7 @@ was not built, and the rows below stay open for a later release.
        on reasoning.
      - must be tested
      - open
-     - eqcheck of the routed netlist, the bench and BIST on the final
+     - the equivalence proof of the routed netlist, the bench and BIST on the final
        netlist, the four-state check
    * - G10
      - The gating count would stay at 98.8% because every register stays
