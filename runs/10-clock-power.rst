@@ -275,7 +275,7 @@ registers have no reset.
 
 Each attempt started from release 1.0's placement (``3_place.odb`` of commit
 ``9355580``) and changed only what its line says. The hooks are in
-``flow/trials/`` (not part of the flow), and the tree builder's settings of
+``flow/trials/`` and ``tools/trials/`` (not part of the flow), and the tree builder's settings of
 each attempt, with the commands that ran them, are listed in tools/README.rst
 (Clock tree trials). From A3 to A10, each leaf gate stands at the centre of
 its registers (``flow/trials/place_leaf_centre.tcl`` in the place stage); A11
@@ -475,40 +475,234 @@ What each decided:
   so the units' spread does not come from that step. The same runs show that
   the placement rebuilds exactly.
 
+3. Causes of the routed skew, and attempts A16 to A28
+------------------------------------------------------
+
+The routed skew of every attempt was read path by path on its latest
+register, with the tree's estimate (``4_cts.odb``) beside the extraction
+(``6_final.odb``, slow corner):
+
+- A19's latest register (3.35 ns routed, 2.30 ns after the tree) sits
+  behind a root-level net of pair 2's map 0: a ``sg13g2_buf_16`` driving five
+  loads spread over 0.8 x 0.9 mm. The router took that net down to the die's
+  south edge and back in a staircase of short Metal4 and Metal5 steps,
+  3,539 um in all, and its far load saw 1.20 ns of slew against 0.17 ns in
+  the estimate. A22's latest register has the same kind of net, 5,283 um
+  routed, 1.58 ns of slew.
+- A21's latest register (4.22 ns) sits behind ten stages below pair 0's
+  lane 0 gate, five of them weak (``inv_1``, ``inv_2``, ``buf_2``). Their
+  nets, 130 to 310 um, were routed at their bounding box, but carried 1.6 to
+  2.6 times the estimated capacitance (0.016 pF estimated, 0.041 pF
+  extracted on one ``inv_1`` net), and each of those five stages came 0.05 to
+  0.15 ns later than estimated.
+- Over all of release 1.0's clock nets, the extracted wire capacitance
+  (typical) is 1.05 times the estimate on nets under 50 um of bounding box,
+  1.30 at 100 to 200 um, 1.36 at 400 to 800 um and 1.47 at 800 to 1,600 um.
+  Routed length is 1.11 to 1.19 times the bounding box on average. Release
+  1.0 has 88 clock nets routed over 1 mm, A9 127.
+
+The tree is therefore balanced on estimates that are right for short nets
+and low for long ones, and a few long nets, routed with detours, decide the
+latest registers. Which nets those are changes with small changes of
+placement or settings, so routed skew moves by 0.4 ns or more between
+attempts whose trees differ little (A9 and A22, A19 and release 1.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - cause it aims at
+     - tree cells
+     - clock after tree
+     - skew / slew after tree
+     - clock routed
+     - skew / slew routed
+     - setup / hold
+   * - A16: A9 with estimates taken from the extraction rules from placement on (``LAYER_PARASITICS_FILE=tools/trials/estimates.tcl``), placed anew
+     - low capacitance in the estimate
+     -
+     - 34.41
+     - 0.311 / 0.196
+     - not estimated
+     - 0.603 / 0.297
+     - +0.119 / +0.071
+   * - A17: A9 with a price on power in placement and repair (``tools/trials/power_place.tcl``, 1% of power worth 1% of area), placed anew
+     - root trees over units spread 1 to 2.5 mm
+     -
+     - 31.25
+     - 0.270 / 0.191
+     - not estimated
+     - 1.118 / 0.225
+     - -0.783 / +0.070
+   * - A18: A16 and A17 together
+     - both
+     -
+     -
+     - 0.384 / 0.185
+     -
+     - 1.130 / 0.330
+     - +0.093 / +0.072
+   * - A19: release 1.0's tree settings with estimates from the extraction rules, placed anew
+     - low capacitance in the estimate
+     -
+     -
+     - 0.251 / 0.096
+     -
+     - 0.947 / 0.126
+     - +0.063 / +0.071
+   * - A20: A9 with at most 300 um between tree cells, on A9's placement
+     - long tree nets
+     - 5,573
+     -
+     - 0.227 / 0.208
+     - 44.48
+     - 0.572 / 0.231
+     - -0.296 / +0.071
+   * - A21: release 1.0's tree settings with at most 300 um between tree cells
+     - long tree nets
+     -
+     -
+     - 0.186 / 0.086
+     -
+     - 0.778 / 0.111
+     - +0.046 / +0.071
+   * - A22: A9 without ``sg13g2_buf_1`` in the tree, on A9's placement
+     - weak cells on nets with more capacitance than estimated
+     - 5,621
+     -
+     - 0.317 / 0.180
+     -
+     - 1.180 / 0.231
+     - +0.126 / +0.071
+   * - A23: A9's tree settings on release 1.0's placement (leaf gates where the placer left them)
+     - whether A9 needs its leaf gates moved
+     - 3,439
+     -
+     - 0.265 / 0.199
+     - 33.76
+     - 0.969 / 0.254
+     - +0.130 / +0.071
+   * - A24: the router's routed clock repair on A9's routed layout, judged by skew alone
+     - routed skew, mended with extracted wires
+     -
+     -
+     -
+     -
+     - 0.615 before, 0.769 after its round, which it undid
+     - -0.072 / -0.060 in its round
+
+   * - A25: release 1.0's routed layout, extracted at the slow corner, with the tree's buffers and inverters resized (larger only where their row has room) until the registers fit a 0.28 ns window, then legalised and routed again (``flow/trials/clock_eco.tcl``)
+     - routed skew, mended on extracted wires
+     - 204 resized
+     -
+     -
+     -
+     - late arrivals 2.639 to 3.213 ns before, 2.752 to 3.197 ns after
+     - -0.034 / -0.038 before repair
+
+   * - A26: A9, with each of the tree's 2,291 own nets (those that reach no register) held to 1.25 times its bounding box, or 40 um more, in routing (``tools/trials/clock_routes.tcl`` before global routing)
+     - detoured tree nets
+     - 3,512
+     - 31.79
+     - 0.285 / 0.199
+     - 33.20
+     - 0.529 / 0.230
+     - +0.105 / +0.071
+   * - A27: A26, with those nets held to Metal4 and Metal5 as well
+     - tree nets on the layers that the estimate assumes
+     - 3,512
+     - 31.79
+     - 0.285 / 0.199
+     - not estimated
+     - 0.605 / 0.235
+     - -0.824 / +0.071
+   * - A28: A10 (slew aim 0.16 ns), with its 4,511 own nets held in length as in A26
+     - A10's late branch; slew margin at the typical corner
+     - 5,911
+     - 33.57
+     - 0.300 / 0.166
+     - 35.16
+     - 0.846 / 0.203
+     - +0.056 / +0.071
+
+What each decided:
+
+- A16, A19: estimates from the extraction rules made the trees larger and
+  their routed skew no better (0.60 and 0.95 ns); the detoured and long nets
+  remain. Rejected.
+- A17, A18: a price on power in placement pulled registers of a clock
+  together but cost 0.78 ns of setup and a hard detailed route (23,688
+  violations at its third pass before it converged). Rejected.
+- A20, A21: cells every 300 um at most make the tree 1 ns deeper, and the
+  routed skew no better (0.57 and 0.78 ns); A20 also missed setup by 0.3 ns and
+  drew 44.5 mW. Rejected.
+- A22: without the weakest buffer the tree drove harder and one long net
+  decided the skew (1.18 ns). Rejected.
+- A23: A9's settings without the leaf gates at their registers gave 0.97 ns
+  of skew, 160 ps of slew at the typical corner (over the 150 ps limit) and a
+  fire-port register 0.35 ns off the mean (over 0.3). A9 needs its leaf gates
+  moved.
+- A24: the repair changed 709 cells of the tree; rerouted and extracted,
+  its own measure of skew rose from 615 to 769 ps, and it undid the round.
+
+- A25: sizing alone, on extracted wires, cannot reach the late end. The
+  early registers were brought up from 2.64 to 2.75 ns, but the cells above
+  the latest registers (3.19 ns) had no room to grow in rows at 73%
+  placement density; a first version without the room test reached 3.08 ns
+  before legalising, and then moved 202 of 549 resized cells more than
+  10 um, which undid it (2.716 to 3.285 ns routed). Slack also fell below
+  zero (setup -0.034 ns, hold -0.038 ns, before any repair). The skew it
+  leaves, about 0.44 ns, is not worth a layout that needs its slack
+  repaired again. Rejected.
+
+- A26: with no tree net allowed a detour, A9 routed almost as before
+  (0.529 ns against 0.532), so A9's latest registers are not set by detours.
+- A27: with the tree nets on Metal4 and Metal5 alone, setup fell to
+  -0.82 ns (the paths were not traced). Rejected.
+- A28: the bound took A10's skew from 1.13 to 0.85 ns, still far over
+  release 1.0's, and setup fell to +0.056 ns. Rejected.
+
+Clock power estimates (routed, full load) are those of ``make clock-estimate``;
+A16 to A19, A22 and A27 were judged on skew and slack before any estimate.
+Attempts A16 to A19 started from release 1.0's floorplan, A20, A22 and A26 to
+A28 from A9's placement, A21 and A23 from release 1.0's, and A24 and A25 from
+a routed layout.
+
 Decision
 --------
 
 No attempt met a target of release 1.1 (clock power at most 30 mW, total at
-most 148 mW, routed skew at most 0.35 ns):
+most 148 mW, routed skew at most 0.35 ns). Each target was missed by three
+or more attempts aimed at different causes:
 
-- Clock power, best 33.20 mW (A9, estimate); the routed attempts A4 to A10
-  (A8 aside) and A14 lie 3.2 to 5.2 mW above the target, A12 and A13 higher. What remains: the leaf gates' own internal power
-  (7.0 mW, of which 3.43 mW in the 1,330 gates that pass 80% or more of the
-  edges at full load) and the root level's trees over units spread across
-  1 to 2.5 mm. Both are causes in the clocking that the specification
-  describes (one leaf gate for each enable, chosen by synthesis; units within
-  300 um of their centre), and changing them is a change to the clock gate
-  structure that is reviewed before it is built.
-- Total power, best about 150.7 mW (release 1.0's 156.37 mW less A9's 5.66 mW).
-- Routed skew, best 0.532 ns (A9); the tree's skew is 0.19 to 0.30 ns in every
-  attempt, and routing adds 0.25 to 1.23 ns that the tree cannot see, with
-  0.18 ns between two runs that differ only in small placement moves.
+- Clock power, best 33.20 mW (A9 and A26, estimate), after the slew aim
+  (A4, A5), buffers alone (A7), the rule on every level (A9), a power price in
+  placement (A17) and bounded tree nets (A26). What remains is the leaf gates'
+  own internal power (7.0 mW in release 1.0, 3.43 mW of it in the 1,330 gates
+  that pass 80% or more of the edges at full load) and the root level's trees
+  over units spread across 1 to 2.5 mm. Both are causes in the clocking that
+  the specification describes, and the change to the leaf gates was stopped
+  by its reviews (*Design review*, Leaf gates on registers enabled most of
+  the time).
+- Total power, best about 150.7 mW (release 1.0's 156.37 mW less A9's
+  5.66 mW).
+- Routed skew, best 0.529 ns (A26), after better estimates (A8, A12, A16,
+  A19), shorter tree nets (A20, A21, A26 to A28), a stronger trunk (A14), the
+  router's clock repair (A24) and resizing on extracted wires (A25). Routing
+  adds 0.25 to 1.23 ns that the tree does not see, decided by a few long or
+  detoured nets and by weak cells on nets that carry twice their estimated
+  capacitance (section 3); which nets those are changes from run to run, and
+  the cells above the latest registers have no room to grow at 73% placed
+  density.
 
-The remaining leaf-gate cost was taken up as a change to the clock gate
-structure: registers whose leaf gate passes most edges would lose it. Its
-review (*Design review*, Leaf gates on registers enabled most of the time)
-found three blocking faults (memory capture registers on the list, idle power
-that would rise, a list that could not be kept in step), and it was not built.
-A revised rule (a gate qualifies only at 90% or more of its edges in every
-workload in which its clock runs, and no memory capture register is listed)
-selects 844 gates with 2.84 mW of internal power at full load; its review
-puts the net saving at about 0.6 to 1 mW once the multiplexers and the
-registers' extra edges are counted, and it was not built either. Even the
-whole 2.84 mW would leave A9 above 30 mW.
-
-The best attempt (A9) would save about 5.7 mW of clock power and 6,500 cells,
-but its routed clock slew sits at the sign-off limit at the typical corner and
-its setup slack (+0.106 ns in the flow's report) is below release 1.0's, and
-the one attempt with margin on slew (A10) failed on skew. Release 1.1 was
-therefore not built; main keeps release 1.0's flow, and release 1.0 stays the
+The best attempt, A9, was proposed for release 1.1 and reviewed before a
+release build (*Design review*, Clock tree of attempt A9 proposed for release
+1.1, rows G20 to G33). A rebuild from an empty folder at eight threads gave
+the same placement, tree and routed DEF as the trial (``3_place.odb`` and
+``4_cts.odb`` equal byte for byte, ``6_final.def`` equal). The review found
+two blocking faults: A9 is worse than release 1.0 in setup at slow
+(+0.106 against +0.121 ns), routed skew at fast (0.341 against 0.219 ns) and
+clock-pin slew, and its slew at the typical corner (145 ps) sits 5 ps under
+the sign-off limit with no repair but a new tree. Release 1.1 was therefore
+not built. Main keeps release 1.0's flow, and release 1.0 stays the
 signed-off release.
