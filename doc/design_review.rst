@@ -347,3 +347,137 @@ pipeline registers, the width units' ``zone_sum`` and the fire builders'
 With a net saving of about 1 mW at full load by the review's estimate and a
 release criterion that it cannot meet, the revised change was not built
 either.
+
+Clock tree of attempt A9 proposed for release 1.1
+-------------------------------------------------
+
+After twenty-four attempts (run record *Clock power, skew and cells of
+release 1.0*), the best, A9, was proposed for release 1.1: each leaf gate
+placed at the centre of its registers (``flow/place.tcl``), and a tree of
+buffers alone aimed at 0.18 ns of slew at the slow corner, with the
+non-default rule on every level above the registers' own nets. A rebuild
+from an empty folder at eight threads gave the same placement, tree and
+routed DEF as the trial. The proposal was reviewed before any release build.
+The review found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - finding
+     - severity
+     - disposition
+     - test or run that settles it
+   * - G20
+     - A9 misses all three targets of release 1.1 and is worse than
+       release 1.0 in setup at slow (+0.106 against +0.121 ns in the flow),
+       routed skew at fast (0.341 against 0.219 ns) and clock-pin slew at
+       slow (0.230 against 0.113 ns). The proposal named no release
+       criterion ahead of the build (as G18 asks).
+     - blocking
+     - not built
+     - figures and margins named before a build, then judged figure by
+       figure against release 1.0
+   * - G21
+     - Clock-pin slew at the typical corner is 145 ps (the project's own
+       reading of the trial's typical extraction) against the sign-off limit
+       of 150 ps. The worst drivers are leaf gates driving their registers
+       directly, and the gate has one size, so a miss can only be mended by
+       a new tree.
+     - blocking
+     - not built
+     - the sign-off ``clocks`` check on the build, with margin named
+       beforehand
+   * - G22
+     - Moving leaf gates to their registers lengthens their enable wires
+       (routed enable wire 955 to 1,076 mm by the review's reading of the
+       DEF), and one leaf gate's gating check is the fourth-worst setup path
+       (+0.134 ns, 1.2 ns of slew at its enable).
+     - must be tested
+     - open
+     - slack and enable slew of every gating check at slow, func and mbist,
+       against release 1.0
+   * - G23
+     - Insertion below the root gates rose by 0.17 to 0.19 ns while the
+       root gates' enable flops sit on the late leaf-level clock, so the
+       root enables lose margin.
+     - must be tested
+     - open
+     - slack at the 38 root-gate enable pins in every mode and corner
+   * - G24
+     - The non-default rule keeps the minimum width and only widens the
+       spacing, and the global router dropped it on at least 1,091 of 2,293
+       nets (its message limit was reached), so the gain credited to the
+       rule rests on a rule partly applied.
+     - must be tested
+     - the proposal's wording corrected here
+     - a count of the nets routed with the rule in the build
+   * - G25
+     - Global-route overflow in the trial is about twice release 1.0's
+       (10% of the die over capacity at the first route, up to 141%), and
+       sign-off DRC, LVS and antenna checks never ran on the trial.
+     - must be tested
+     - open
+     - the sign-off's drc, lvs, antenna and routing checks on the build
+   * - G26
+     - The trial's folder carried release 1.0's route-check and floorplan
+       logs, copied with it, so neither check ran on the trial.
+     - must be tested
+     - open
+     - ``make check-route`` and ``make check`` on the build
+   * - G27
+     - The flow times the func constraints alone; shift and mbist, BIST on
+       the final netlist and the scan shift were never run on the trial, and
+       the worst hold moved to memory capture registers and macro inputs.
+     - must be tested
+     - open
+     - the whole sign-off and ``make check-scan`` on the build
+   * - G28
+     - Neither the clock report nor the sign-off reads slew at the 56 macro
+       clock pins or the gates' clock pins; pins inside the tree reach
+       0.46 ns at slow, and the specification's rule that the macro clock is
+       not later than its capture clock is not measured.
+     - must be tested
+     - open
+     - slew and arrival at every macro and gate clock pin by corner, and
+       setup at the memory capture registers
+   * - G29
+     - Port registers move off the mean at slow (``fire_`` 0.144 to 0.214 ns,
+       ``sns_`` 0.101 to 0.200 ns), 86 ps from the 300 ps bound, while
+       routed skew moves by 0.18 ns or more between close runs.
+     - must be tested
+     - open
+     - the clock report and the sign-off's port skew on the build
+   * - G30
+     - The idle and half-bar figures of the proposal are clock estimates
+       alone; enable wire, scan-enable nets and repair changes are outside
+       them.
+     - must be tested
+     - open
+     - ``make workloads`` on the build against release 1.0's totals and
+       standard-cell power
+   * - G31
+     - The proposal rested on a placement copied from an earlier trial.
+     - must be tested
+     - answered: the rebuild gave the same placement, tree and routed DEF
+     - the rebuild's ``3_place.odb``, ``4_cts.odb`` and ``6_final.def``
+       compared byte for byte
+   * - G32
+     - The specification's Clock distribution section describes release
+       1.0's tree (a leaf driver below every leaf gate, 2.4 to 3.1 ns
+       routed), not A9's.
+     - note
+     - to follow a build that is released
+     - the section against the build's clock report
+   * - G33
+     - The placement code prints its count without the legalised offset,
+       divides by zero on a gate without loads, and raises the legalisation
+       displacement after global placement from 3,870 to 29,331 um.
+     - note
+     - open
+     - the hook reporting displacement and failing on a gate without loads
+
+With two blocking findings, A9 was not built as release 1.1. Rows G22 to
+G30 name the tests that any later candidate must pass before its release
+build, and G20 the criterion that it must meet figure by figure.
