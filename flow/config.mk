@@ -66,10 +66,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 
 # clock tree
-# Leaves stay within the kit's fanout limit of 8. Skew is bounded because port
-# registers must lie within 300 ps of the mean arrival, and the builder would
-# spend up to a tenth of the period otherwise.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25
+# Leaves stay within the kit's fanout limit of 8. Every level above the
+# registers' own nets gets the non-default rule, which cut the routed clock
+# power by 0.6 mW (runs/10-clock-power.rst, A7 against A9). The tree builder's
+# own bounds on skew and slew are set with the tools (tools/tools.mk).
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr full $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export HOLD_SLACK_MARGIN = 0.1

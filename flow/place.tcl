@@ -55,7 +55,20 @@ proc sink_centre {gate} {
     set y [expr {$y + $sink_y}]
     incr count
   }
+  if {!$count} { utl::error FLW 302 "clock gate [$gate getName] drives no clock pin" }
   list [expr {round($x / $count)}] [expr {round($y / $count)}]
+}
+
+# leaf gates at their registers
+# A leaf gate goes to the centre of the registers that it clocks, so that its
+# own net is short and the tree below it starts where its registers are.
+set leaf_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  if {[regexp {u_cg_[^.]*\.u_cell$} [$inst getName]]} continue
+  lassign [sink_centre $inst] x y
+  $inst setLocation $x $y
+  incr leaf_gates
 }
 
 foreach pair $pairs {
@@ -89,3 +102,16 @@ foreach pair $pairs {
 }
 puts [format "root gates: %d at the centre of their sinks (farthest %.1f um off), %d moved to their flops, enable flops beside them (farthest %.1f um)" \
   [llength $pairs] $farthest_centre $followed $farthest_flop]
+
+# how far legalising left the leaf gates from their registers' centre
+set offsets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  if {[regexp {u_cg_[^.]*\.u_cell$} [$inst getName]]} continue
+  lassign [sink_centre $inst] x y
+  lassign [$inst getLocation] gate_x gate_y
+  lappend offsets [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($dbu)}]
+}
+set offsets [lsort -real $offsets]
+puts [format "leaf gates: %d moved to the centre of their registers, legalised within %.1f um (median) and %.1f um (largest)" \
+  $leaf_gates [lindex $offsets [expr {[llength $offsets] / 2}]] [lindex $offsets end]]
