@@ -10,7 +10,7 @@ LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
 # arrival, and the builder would spend up to a tenth of the period otherwise.
 # The tree aims at 0.18 ns of slew at the slow corner, in buffers alone: release
 # 1.0's tree reached 73 ps at the typical corner against a limit of 150 ps and
-# built every leaf net as an inverter pair (runs/10-clock-power.rst).
+# built every leaf net as an inverter pair (run record Clock power, skew and cells of release 1.0).
 export CTS_TOOL_ARGS = -max_skew 0.25 -max_slew 0.18 -no_inverters
 
 # repair on extracted wires after detailed routing, a command of laypnr's own

@@ -1,4 +1,4 @@
-# Trial of runs/10-clock-power.rst (attempts A26 to A28), not part of the flow,
+# Trial of the run record Clock power, skew and cells of release 1.0 (attempts A26 to A28), not part of the flow,
 # run as PRE_GLOBAL_ROUTE_TCL: the tree's own nets (those that reach no register
 # or macro clock pin) get a bound on their routed length near their bounding
 # box, and with CLOCK_ROUTE_LAYERS a layer range, through laypnr's

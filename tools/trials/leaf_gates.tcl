@@ -1,4 +1,4 @@
-# Trial of runs/10-clock-power.rst (attempts A2, A3), sourced by
+# Trial of the run record Clock power, skew and cells of release 1.0 (attempts A2, A3), sourced by
 # flow/trials/clock_nets.tcl: leaf gates that end the tree.
 # leaf gates that drive their registers themselves
 # A leaf gate whose registers lie close around it drives them without a tree
