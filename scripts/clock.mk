@@ -1,6 +1,6 @@
 # clock network record of a built layout
 # Tables of the tree after its build and after routing, and the record of power,
-# cells, wires and latency by level (runs/10-clock-power.rst). The power comes
+# cells, wires and latency by level (run record Clock power, skew and cells of release 1.0). The power comes
 # from the sign-off's power check on the same layout (build/signoff-full).
 CLOCK_RECORD = build/clock
 CLOCK_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/base

@@ -1,4 +1,4 @@
-# Trial of runs/10-clock-power.rst (attempt A25), not part of the flow: a
+# Trial of the run record Clock power, skew and cells of release 1.0 (attempt A25), not part of the flow: a
 # routed layout is extracted with the slow corner's rules, and the tree's
 # buffers and inverters are resized, larger only where their row has room, until
 # the register arrivals fit a window of CLOCK_ECO_WINDOW ns; the resized cells

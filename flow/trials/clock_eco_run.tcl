@@ -1,4 +1,4 @@
-# Trial of runs/10-clock-power.rst (attempt A25), not part of the flow: the
+# Trial of the run record Clock power, skew and cells of release 1.0 (attempt A25), not part of the flow: the
 # routed layout LAYOUT_DATABASE at the slow and fast corners, the clock ECO of
 # flow/trials/clock_eco.tcl, and the arrivals and slack once routed again.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,4 +1,4 @@
-# Trial hook before the clock tree, not part of the flow (runs/10-clock-power.rst,
+# Trial hook before the clock tree, not part of the flow (run record Clock power, skew and cells of release 1.0,
 # section 2). Each part runs only if its variable is set:
 #   TRIAL_TREE_NETS=root  the tree is built on the clock pins' and the root
 #                         gates' nets alone (attempt A1)

@@ -1,4 +1,4 @@
-# Trial of runs/10-clock-power.rst (attempt A6), not part of the flow; sourced
+# Trial of the run record Clock power, skew and cells of release 1.0 (attempt A6), not part of the flow; sourced
 # by flow/trials/clock_nets.tcl when CLONE_MIN_SINKS is set.
 # copies of the root gates, one for each slice that a unit's sinks reach
 # A root gate gates one unit of one die pair, but the placer spreads a unit's

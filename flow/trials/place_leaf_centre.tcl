@@ -1,4 +1,4 @@
-# Trial of runs/10-clock-power.rst (attempts A3 to A10), not part of the flow:
+# Trial of the run record Clock power, skew and cells of release 1.0 (attempts A3 to A10), not part of the flow:
 # flow/place.tcl with each leaf gate moved to the centre of its registers, run
 # as POST_GLOBAL_PLACE_TCL and POST_DETAIL_PLACE_TCL.
 set block [ord::get_db_block]

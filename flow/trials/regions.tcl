@@ -1,4 +1,4 @@
-# Trial of runs/10-clock-power.rst (attempt A11), not part of the flow. Run as
+# Trial of the run record Clock power, skew and cells of release 1.0 (attempt A11), not part of the flow. Run as
 # PRE_GLOBAL_PLACE_SKIP_IO_TCL with SHARED_BAND=200 on a netlist whose cells carry
 # their module's path, with flow/trials/regions_remove.tcl as POST_GLOBAL_PLACE_TCL.
 # placement regions of the die pairs, for global placement
@@ -7,7 +7,7 @@
 # file, sensors, BIST, clocks and resets) take a band of SHARED_BAND um at the
 # centre, under their pins. Without regions the placer drew a unit's registers
 # over up to 2.5 mm of the strip, and every root gate's clock tree spanned that
-# width (runs/10-clock-power.rst). The regions guide global placement alone:
+# width (run record Clock power, skew and cells of release 1.0). The regions guide global placement alone:
 # flow/place.tcl removes them after it, so that the cells that repair and the
 # clock tree add later may stand anywhere.
 set block [ord::get_db_block]
