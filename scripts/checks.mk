@@ -10,9 +10,9 @@ CHECKS_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/base
 CHECKS_NETLIST = $(CHECKS_LAYOUT)/6_final.v
 CHECKS_SIM = NETLIST_SIM=$(TOOLS_DIR)/netlist_sim.sh
 
-CHECKS_TARGETS = check-scan check-unknown check-gating check-outline check-power check-topmetal2
+CHECKS_TARGETS = check-scan check-unknown check-gating check-outline check-power check-topmetal2 check-port-registers
 CHECKS_CASES = check-scan-case check-scan-setup-case check-scan-hold-case check-unknown-case check-gating-case \
-  check-outline-case check-power-case check-topmetal2-case
+  check-outline-case check-power-case check-topmetal2-case check-port-registers-case
 
 .PHONY: checks checks-cases $(CHECKS_TARGETS) $(CHECKS_CASES)
 
@@ -66,6 +66,22 @@ check-unknown-case:
 	  echo "the unknown-output check passed a ready flop without reset"; false; fi
 	@grep -q "^  sns_ready unknown in [1-9]" $(CHECKS)/unknown_case.log
 	@echo "tests/cases/unknown_ready_unreset.awk fails as it should"
+
+# port registers within 0.3 ns of their clock's mean arrival, both corners
+CHECKS_CLOCK_REPORT = $(BUILD)/reports/ihp-sg13g2/fseq/base/6_clock.rpt
+CHECKS_PORT_OFFSET_NS = 0.3
+
+check-port-registers:
+	@mkdir -p $(CHECKS)
+	tclsh scripts/check_port_registers.tcl $(CHECKS_CLOCK_REPORT) $(CHECKS_PORT_OFFSET_NS)
+
+check-port-registers-case:
+	@mkdir -p $(CHECKS)
+	awk -f tests/cases/port_register_far.awk $(CHECKS_CLOCK_REPORT) > $(CHECKS)/port_register_far.rpt
+	@if tclsh scripts/check_port_registers.tcl $(CHECKS)/port_register_far.rpt $(CHECKS_PORT_OFFSET_NS) > $(CHECKS)/port_registers_case.log; then \
+	  echo "the port register check passed tests/cases/port_register_far.awk"; false; fi
+	@grep -q "^FAIL  ports/slow/fire_:" $(CHECKS)/port_registers_case.log
+	@echo "tests/cases/port_register_far.awk fails as it should"
 
 # flops behind clock gates
 CHECKS_GATED_PCT = 90
