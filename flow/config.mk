@@ -67,9 +67,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 
 # clock tree
 # Leaves stay within the kit's fanout limit of 8. Every level above the
-# registers' own nets gets the non-default rule, which cut the routed clock
-# power by 0.6 mW (run record Clock power, skew and cells of release 1.0, A7 against A9). The tree builder's
-# own bounds on skew and slew are set with the tools (tools/tools.mk).
+# registers' own nets asks for the non-default rule (minimum width, wider
+# spacing), which cut the routed clock power by 0.6 mW in the attempts; global
+# routing drops it on nets where the room is needed. The tree builder's own
+# bounds on skew and slew are set with the tools (tools/tools.mk).
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr full $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/repair.tcl
