@@ -481,3 +481,124 @@ The review found:
 With two blocking findings, A9 was not built as release 1.1. Rows G22 to
 G30 name the tests that any later candidate must pass before its release
 build, and G20 the criterion that it must meet figure by figure.
+
+The whole sign-off then ran on A9's layout, rebuilt by the flow from an empty
+folder, with the idle and half-bar power checks (run record *Release 1.1*,
+section A9 before the release build). With those figures and a release
+criterion named before any release build, a follow-up review of the rows
+above, again by a reviewer with no part in the change, judged them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60 32
+
+   * - row
+     - disposition after the follow-up review
+     - condition
+   * - G20
+     - resolved: setup +0.188 ns and hold +0.070 ns at sign-off (release
+       1.0 +0.132 and +0.067); the criterion is named before the build
+     - findings G34 to G38
+   * - G21
+     - resolved: 141.7 ps at the typical corner in every mode (limit 150)
+     - the release layout is A9's, byte for byte (G34)
+   * - G22, G23
+     - resolved: every leaf-gate enable +0.191 ns or more at slow, every
+       root-gate enable +3.42 ns or more; hold +0.149 and +0.617 ns at fast
+     -
+   * - G24
+     - open: 2,294 nets carry the rule in the DEF, and global routing
+       reports dropping it on over 1,000; the settings' comment now says so
+     -
+   * - G25
+     - resolved: routing, antenna, main DRC deck and LVS pass
+     - the extra rules and density on the release layout
+   * - G26, G27
+     - resolved: slack in every mode and corner, gatesim 22 of 22
+     - ``make check-route``, ``make check``, ``make check-scan`` and
+       ``make check-unknown`` on the release build
+   * - G28
+     - resolved: reads from the memories +0.309 ns at slow, writes +0.070 ns
+       hold at fast
+     - a table of macro and gate clock pins from the release build
+   * - G29
+     - resolved: functional port registers at most 0.214 ns off the mean
+     - G37
+   * - G30
+     - resolved: idle 10.68 mW and half-bar 79.12 mW (11.89 and 82.49)
+     - ``make check-power`` and ``make workloads`` on the release build
+   * - G31
+     - resolved: a second rebuild with the committed flow gave the same
+       stage outputs
+     -
+   * - G32
+     - resolved
+     - specification, README and integration notes rewritten from the
+       release build
+   * - G33
+     - resolved, with a note: the stop on a gate without loads has not been
+       seen to fail on a bad input
+     -
+
+New findings of the follow-up review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - finding
+     - severity
+     - disposition
+     - test or run that settles it
+   * - G34
+     - ``make signoff`` records the release build's own figures, so the
+       later release bars compare the build with itself; nothing ties the
+       release to the layout that this review judged.
+     - must be tested
+     - the release build's routed DEF is compared with A9's (sha256
+       ``62589d4f``) before its sign-off, and its figures with A9's after
+     - DEF hash and figure comparison in the run record
+   * - G35
+     - ``make signoff`` runs neither the workloads, the routed clock report
+       against the 0.35 ns target, nor the hand-off views.
+     - must be tested
+     - run on the release build
+     - ``make workloads``, the flow's ``6_clock.rpt``, ``make views`` and
+       ``make check-views``
+   * - G36
+     - Figures that the chip sees move: mean ``clk`` arrival at slow
+       2.939 ns against 2.701 (typical 1.849 against 1.740), latest register
+       3.233 ns (outside the 2.4 to 3.1 ns that the specification gave),
+       skew at fast 0.341 against 0.219 ns, ``fire_`` registers spread over
+       0.338 against 0.228 ns.
+     - must be tested
+     - accepted: these are the tree's figures, not targets of the
+       specification; the specification, timing views and integration
+       notes carry the new ones
+     - views and integration tables rebuilt from the release build
+   * - G37
+     - Nothing checked the specification's 0.3 ns bound on port registers;
+       sign-off's bar is 0.5 ns for ``clk`` (1.2 ns in shift), and its
+       0.257 ns worst is a scan chain's head, not a functional port.
+     - must be tested
+     - ``make check-port-registers`` added to ``make signoff``, seen to fail
+       on ``tests/cases/port_register_far.awk``
+     - the check on the release build
+   * - G38
+     - Some per-corner figures are worse than release 1.0's while above the
+       criterion's worst values: hold at slow +0.112 against +0.124 ns,
+       shift setup at fast +7.504 against +7.520 ns, idle drop 0.073%
+       against 0.072% at lower power.
+     - note
+     - listed in the run record
+     -
+   * - G39
+     - Records and the branch were not ready when reviewed (working tree
+       not clean, no record of A9's sign-off, dispositions still open).
+     - note
+     - committed before the release build
+     -
+
+Verdict of the follow-up review: build release 1.1 with the listed
+conditions.

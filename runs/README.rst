@@ -99,9 +99,9 @@ specification's uncertainty. Area is the cell area without macros.
      - 0
      - 2.417
    * - ``10-clock-power.rst``
-     - ``b31c413`` and later (layout of ``9355580`` and 15 trials)
+     - ``b31c413`` and later (layout of ``9355580`` and 28 trials)
      - clock record of release 1.0; trials to GDS in the flow (A11 failed
-       global route); best trial A9: flow's report
+       global route), two on the routed layout; best trial A9: flow's report
      - +0.106 (A9)
      - 0
      - +0.073 (A9)
