@@ -2,16 +2,16 @@ name,figure,value
 fseq,bench_column_cycles,4352
 fseq,bench_sustained_end_ns,905432
 fseq,bench_sustained_start_ns,557272
-fseq,cell_area_um2,2.4173e+06
+fseq,cell_area_um2,2.35847e+06
 fseq,core_area_um2,5.69078e+06
 fseq,die_area_um2,5.82364e+06
 fseq,excepted_endpoints,484
 fseq,exceptions,11
-fseq,hold_slack_ns,0.066979
+fseq,hold_slack_ns,0.069641
 fseq,max_delays_ns,8
 fseq,period_ns,8
-fseq,power_mw,156.369
-fseq,setup_slack_ns,0.132176
+fseq,power_mw,150.747
+fseq,setup_slack_ns,0.187534
 fseq,synth_cells,108415
 fseq,timed_endpoints,163261
-fseq,wire_length_um,1.0383e+07
+fseq,wire_length_um,1.03505e+07
