@@ -11,9 +11,11 @@ description (*Firing sequencer interface*). This manual gives what the chip
 needs to place, connect, clock, test and power the block.
 
 Each table of figures from a run names that run. Layout figures are taken
-from the layout of commit ``9355580`` and timing figures from the whole
-sign-off of that layout, described in the run record *Whole sign-off of the
-rebuilt layout*. The views are those that ``make views`` built from that
+from the layout of commit ``17c1896`` (release 1.1) and timing figures from
+the whole sign-off of that layout, described in the run record *Release 1.1*.
+Its outline, pins, feed pins, grid and scan chains are those of release 1.0's
+layout (commit ``9355580``), unchanged; its clock tree is new. The views are
+those that ``make views`` built from that
 layout, and the power figures come from ``make workloads`` on it. The section
 *Updating the figures* lists the command that remakes each table after the
 layout is rebuilt.
@@ -28,7 +30,7 @@ margin between core and outline is 10.08 um on the west and east sides and
 cross it to the outline. Coordinates below are in um from the lower-left
 corner of the outline.
 
-.. list-table:: Outline (final DEF of ``9355580``)
+.. list-table:: Outline (final DEF of ``17c1896``)
    :header-rows: 1
 
    * - item
@@ -48,7 +50,7 @@ Mirroring about the vertical axis (MY) keeps every pin on its edge but
 reverses the die order from west to east. Any other orientation moves the
 stream and register ports off the north edge.
 
-.. list-table:: Layers (final DEF of ``9355580``)
+.. list-table:: Layers (final DEF of ``17c1896``)
    :header-rows: 1
 
    * - layer
@@ -74,7 +76,7 @@ stream and register ports off the north edge.
 The block draws on every layer up to TopMetal1, so the chip routes over it
 on TopMetal2 alone. The project's TopMetal2 check
 (``make check-topmetal2``) finds no TopVia2 or TopMetal2 shape in the GDS of
-``9355580``.
+``17c1896``.
 
 Pins
 ^^^^
@@ -90,7 +92,7 @@ places each pin again inside its window after placement. The pin columns below a
 of each group in the final DEF.
 
 .. list-table:: Pin windows (``2_1_floorplan.log``) and pin spans (final
-   DEF), layout of ``9355580``
+   DEF), layout of ``17c1896``
    :header-rows: 1
 
    * - edge
@@ -206,7 +208,7 @@ TopMetal2 grid through TopVia2. The static drop in *Power and IR drop* is
 computed with these twelve points as ideal sources.
 
 .. list-table:: Feed pins (centres, ``signoff/fseq.sources.toml``, as in the
-   final DEF of ``9355580``)
+   final DEF of ``17c1896``)
    :header-rows: 1
 
    * - rail
@@ -259,12 +261,16 @@ Both clock pins are on the north edge (``clk`` at x = 2,411.52, ``reg_clk``
 at x = 2,412.48). Every flop, clock gate and macro is clocked on the rising
 edge. ``clk`` reaches 19,125 register clock pins through 38 root gates and
 3,181 leaf clock gates, and ``reg_clk`` reaches 89. Each root gate is placed
-near the centre of the sinks that it drives, at most 146 um from it after
-detailed placement (``3_5_place_dp.log``).
+near the centre of the sinks that it drives, at most 157 um from it after
+detailed placement, and each leaf gate near the centre of its registers
+(median 4.3 um, at most 104.5 um off, ``3_5_place_dp.log``). The tree is
+built of buffers aimed at 0.18 ns of slew at the slow corner, so the
+clock-pin slew reaches 141.7 ps at the typical corner (sign-off's limit
+150 ps).
 
 .. list-table:: Mean arrival at the register clock pins and the port register
    farthest from it in ns, the same in every mode (check ``clocks`` of the
-   whole sign-off of ``9355580``)
+   whole sign-off of ``17c1896``)
    :header-rows: 1
 
    * - corner
@@ -273,24 +279,24 @@ detailed placement (``3_5_place_dp.log``).
      - ``reg_clk`` mean
      - ``reg_clk`` port register off the mean
    * - slow
-     - 2.701
-     - 0.175
-     - 0.457
-     - 0.013
+     - 2.939
+     - 0.257
+     - 0.491
+     - 0.008
    * - typical
-     - 1.740
-     - 0.129
-     - 0.291
-     - 0.009
+     - 1.849
+     - 0.161
+     - 0.317
+     - 0.006
    * - fast
-     - 1.198
-     - 0.093
-     - 0.196
-     - 0.007
+     - 1.223
+     - 0.119
+     - 0.221
+     - 0.006
 
 .. list-table:: Insertion delay and skew at the register clock pins in ns,
    macros and clock gates left out (flow's final report ``6_clock.rpt`` of
-   ``9355580``)
+   ``17c1896``)
    :header-rows: 1
 
    * - corner
@@ -302,32 +308,32 @@ detailed placement (``3_5_place_dp.log``).
      - largest clock-pin slew
    * - slow
      - ``clk``
-     - 2.514
-     - 2.702
-     - 3.060
-     - 0.546
-     - 0.113
+     - 2.701
+     - 2.952
+     - 3.233
+     - 0.532
+     - 0.230
    * - slow
      - ``reg_clk``
-     - 0.445
-     - 0.458
-     - 0.469
-     - 0.024
-     - 0.044
+     - 0.484
+     - 0.492
+     - 0.499
+     - 0.014
+     - 0.035
    * - fast
      - ``clk``
-     - 1.107
-     - 1.206
-     - 1.326
-     - 0.219
-     - 0.054
+     - 1.075
+     - 1.227
+     - 1.415
+     - 0.341
+     - 0.092
    * - fast
      - ``reg_clk``
-     - 0.190
-     - 0.197
-     - 0.201
-     - 0.012
-     - 0.020
+     - 0.216
+     - 0.222
+     - 0.226
+     - 0.010
+     - 0.016
 
 The flow's report has no typical corner, and it times the flow's own
 extraction, so its means differ from the sign-off's by up to 0.008 ns. The
@@ -343,23 +349,26 @@ Liberty timing model carries the insertion delay at all three corners.
      - off the mean, fast
    * - ``s_axis_``
      - 206
-     - 0.188
-     - 0.099
+     - 0.151
+     - 0.056
    * - ``reg_``
      - 83
-     - 0.013
-     - 0.007
+     - 0.008
+     - 0.006
    * - ``fire_``
      - 1,120
-     - 0.144
-     - 0.088
+     - 0.214
+     - 0.095
    * - ``sns_``
      - 129
-     - 0.101
-     - 0.041
+     - 0.200
+     - 0.121
 
-The flow's report puts the ``s_axis_`` registers 0.188 ns off the mean at the
-slow corner, where the sign-off puts no port register more than 0.175 ns off.
+The flow's report puts the ``fire_`` registers 0.214 ns off the mean at the
+slow corner, within the specification's 0.3 ns (``make
+check-port-registers``). The sign-off's figure, 0.257 ns, is the first
+register of a scan chain (``write_data[12]`` of pair 3's lane 0), which it
+counts among the port registers and holds to 0.5 ns.
 The sign-off's figures are authoritative.
 
 Every port budget below counts from the mean clock arrival at the block's own
@@ -512,7 +521,7 @@ hold and output hold checks. In shift both resets are held released, so
 recovery and removal are not timed there.
 
 .. list-table:: Worst slack in ns (check ``slack`` of the whole sign-off of
-   ``9355580``)
+   ``17c1896``)
    :header-rows: 1
 
    * - mode
@@ -523,38 +532,38 @@ recovery and removal are not timed there.
      - removal
    * - func, mbist
      - slow
-     - +0.132
-     - +0.124
-     - +0.454
-     - +0.372
+     - +0.188
+     - +0.112
+     - +0.770
+     - +0.369
    * - func, mbist
      - typical
-     - +1.899
-     - +0.104
-     - +2.863
-     - +0.201
+     - +1.944
+     - +0.112
+     - +2.728
+     - +0.198
    * - func, mbist
      - fast
      - +2.481
-     - +0.067
-     - +3.441
-     - +0.115
+     - +0.070
+     - +3.336
+     - +0.110
    * - shift
      - slow
-     - +6.636
-     - +0.124
+     - +6.691
+     - +0.144
      - not timed
      - not timed
    * - shift
      - typical
-     - +7.203
-     - +0.104
+     - +7.214
+     - +0.112
      - not timed
      - not timed
    * - shift
      - fast
-     - +7.520
-     - +0.067
+     - +7.504
+     - +0.072
      - not timed
      - not timed
 
@@ -581,7 +590,7 @@ non-inverting paths from ``scan_in[n]`` to ``scan_out[n]``. The flops of one
 leaf clock net follow each other in a chain. No chain ends on the first stage
 of a synchroniser.
 
-.. list-table:: Chains (``scan_chains.txt`` of the layout of ``9355580``)
+.. list-table:: Chains (``scan_chains.txt`` of the layout of ``17c1896``)
    :header-rows: 1
 
    * - chains
@@ -642,7 +651,7 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
 
 .. list-table:: Power at the typical corner (mW) and static drop (% of the
    supply), runs ``idle``, ``half-bar`` and ``workload`` of ``make workloads``
-   on the layout of ``9355580``
+   on the layout of ``17c1896``
    :header-rows: 1
 
    * - workload
@@ -655,50 +664,52 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
      - VDD at 1.25 x
      - VSS at 1.25 x
    * - idle
-     - 11.89
-     - 11.85
-     - 6.62
+     - 10.68
+     - 10.64
+     - 5.43
      - 0.04
-     - 0.072 (0.859 mV)
-     - 0.063 (0.757 mV)
-     - 0.089
-     - 0.079
+     - 0.073 (0.875 mV)
+     - 0.066 (0.797 mV)
+     - 0.091
+     - 0.083
    * - half-bar
-     - 82.49
-     - 55.27
-     - 21.84
+     - 79.12
+     - 51.90
+     - 18.63
      - 27.22
-     - 0.351 (4.21 mV)
-     - 0.422 (5.06 mV)
-     - 0.438
-     - 0.527
+     - 0.348 (4.17 mV)
+     - 0.408 (4.90 mV)
+     - 0.435
+     - 0.511
    * - full load
-     - 156.37
-     - 101.96
-     - 38.46
-     - 54.41
-     - 0.497 (5.96 mV)
-     - 0.607 (7.28 mV)
-     - 0.621
-     - 0.759
+     - 150.75
+     - 96.34
+     - 32.96
+     - 54.40
+     - 0.479 (5.74 mV)
+     - 0.575 (6.90 mV)
+     - 0.598
+     - 0.719
 
 Clock is the part of the cells' power in the clock tree and the clock gates.
-Against full load, idle draws 11.6% and half-bar 54.2% of the standard-cell
-power, within the specification's 15% and 60%. The runs took 13, 13 and 15
-minutes on four cores. The whole sign-off's own power and IR checks, which
-run the full-load workload, read the same 156.4 mW, 0.497% and 0.607%.
+Against full load, idle draws 11.0% and half-bar 53.9% of the standard-cell
+power, within the specification's 15% and 60% (``make check-power``, on its
+own runs of the final netlist, gives 11.2% and 54.0%). The runs took 11, 13
+and 14 minutes on four cores. The whole sign-off's own power and IR checks,
+which run the full-load workload, read the same 150.75 mW, 0.479% and
+0.575%.
 
 A static drop is linear in current, so the drop at 1.25 times a workload's
 power is its measured drop times 1.25.
 
 The specification's limit is 2% per rail at 1.25 times full-load power. At
-that power the block's own grid drops 0.621% (7.45 mV) on VDD and 0.759%
-(9.10 mV) on VSS, which is 31% and 38% of the limit. The drop of the chip's
+that power the block's own grid drops 0.598% (7.18 mV) on VDD and 0.719%
+(8.63 mV) on VSS, which is 30% and 36% of the limit. The drop of the chip's
 grid from its supply to the feed pins adds to these, because the block's
 figures take the feed pins as ideal sources. The block's sign-off limit of
 1.6% at full load gives the block the whole 2%. If the 2% is the whole budget
-from the chip's supply to the cells, the chip's grid is left 1.379% (16.5 mV)
-on VDD and 1.241% (14.9 mV) on VSS. Feeding more of the TopMetal1 straps would
+from the chip's supply to the cells, the chip's grid is left 1.402% (16.8 mV)
+on VDD and 1.281% (15.4 mV) on VSS. Feeding more of the TopMetal1 straps would
 lower the block's share further.
 
 Estimates
@@ -717,8 +728,8 @@ Estimates
   Each bank is clocked through a root gate that is open only while its die
   steps, and the reported figures fit a clock-pin power taken as the gated
   clock's toggle rate times the probability of the enable, as if the two
-  were independent. By that count, idle draws about 15.5 mW in total and
-  half-bar about 84.2 mW. The standard-cell figures, which the targets use,
+  were independent. By that count, idle draws about 14.3 mW in total and
+  half-bar about 80.8 mW. The standard-cell figures, which the targets use,
   are not affected.
 
 Known weaknesses
@@ -753,14 +764,14 @@ These were found from the runs and constraints behind this manual:
   specification counts them. Each file's header gives the two means. Read
   back alone on the final netlist with its corner's SPEF, every file meets
   setup and hold (``make check-views``, items ``sdc/<mode>/<corner>/met``);
-  at the fast corner the worst hold is +0.0445 ns, at ``fire_line[4]``. The
-  sign-off reads +0.102 ns there, because it counts that budget from the
-  early arrival of one register near the mean (1.15 ns), where the file
-  counts from the mean itself (1.206 ns). Release 1.0's first files counted
-  every budget from that one register's clock pin for all three corners, and
-  a timer that reads the pin's late arrival (1.27 ns) found -0.0021 ns there;
+  at the fast corner the worst hold is +0.068 ns, where the sign-off reads
+  +0.070 ns. A port budget can read differently in the two, because the
+  sign-off counts it from the early arrival of one register near the mean
+  and the file from the mean itself. Release 1.0's first files counted every
+  budget from one register's clock pin for all three corners, and a timer
+  that reads the pin's late arrival found -0.0021 ns at ``fire_line[4]``;
   the files of this form replace them. A session must load the file's own
-  corner: another corner's means differ by up to 1.5 ns.
+  corner: another corner's means differ by up to 1.7 ns.
 
 Views
 -----
@@ -787,10 +798,10 @@ Views
      - the constraints of each mode (func, shift, mbist) at each corner (slow,
        typ, fast), ``fseq_<mode>_<corner>.sdc``
 
-For the layout of ``9355580``, ``make check-views`` read every view back with
+For the layout of ``17c1896``, ``make check-views`` read every view back with
 no failed item (77 items with the SDC files of each corner, run record
-*Hand-off constraints by corner*). Every port path of the timing model lies within 10 ps of flat
-timing at each corner, the largest difference being 8.1 ps at the slow
+*Release 1.1*), and its bad cases failed as they should. Every port path of
+the timing model lies within 10 ps of flat timing at each corner, the largest difference being 7.6 ps at the slow
 corner.
 
 Updating the figures

@@ -522,18 +522,25 @@ the layout places each root gate at the centre of the sinks that it drives
 and its enable flop beside it. The flop's input then crosses up to 2.2 mm of
 the strip, with a whole cycle to do it.
 
-The tree is built from the pin with leaves of at most eight sinks within
-60 um (the kit's fanout limit) and a skew bound of 0.25 ns, and it balances
-every gated branch against the rest. The farthest register lies 3.6 mm from
-the pin along the routes, and the path to it crosses the tree above the root
-gate, the root gate and its tree, a leaf gate and a leaf driver. At about
-0.2 ns a stage at the slow corner that gives 2.2 to 2.5 ns of insertion after
-the tree and, with routed wires, 2.4 to 3.1 ns at the slow corner and 1.0 to
-1.35 ns at the fast one, with a skew of about 0.65 and 0.3 ns. The latest
-registers are those of the shared units near the pin, which the tree delays
-to match the gated branches. The registers of each port lie within 0.3 ns of
-the mean arrival, as the port budgets require. ``reg_clk`` has its own tree of
-89 registers at the register port, about 0.4 ns deep.
+The tree is built from the pin in buffers alone, aimed at 0.18 ns of slew at
+the register clock pins at the slow corner, with leaves of at most eight
+sinks within 60 um (the kit's fanout limit) and a skew bound of 0.25 ns, and
+it balances every gated branch against the rest. Each leaf gate stands at the
+centre of the registers that it clocks. Where they lie close enough, the gate
+drives them itself (2,291 of the 3,181 leaf gates), and the others have a
+buffer below them. Every level above the registers' own nets asks for a
+non-default rule with wider spacing, which global routing drops where it
+needs the room. The farthest register lies 3.6 mm from the pin along the
+routes. The tree gives 2.4 to 2.7 ns of insertion at the slow corner after
+it is built and, with routed wires, 2.70 to 3.23 ns at the slow corner and
+1.08 to 1.42 ns at the fast one, with a skew of 0.53 and 0.34 ns. The latest
+registers are lane registers whose leaf gate drives them directly. The
+registers of each port lie within 0.3 ns of the mean arrival, as the port
+budgets require (at most 0.21 ns, the ``fire_`` registers at the slow
+corner). ``reg_clk`` has its own tree of 89 registers at the register port,
+about 0.5 ns deep. The clock-pin slew reaches 142 ps at the typical corner,
+against the sign-off limit of 150 ps, so a change that moves the tree must be
+signed off again for it.
 
 A trunk drawn from the pin to the centre of each slice, with the tree below
 it only, would cut the insertion by about 0.3 ns, but the tree builder then
