@@ -602,3 +602,18 @@ New findings of the follow-up review:
 
 Verdict of the follow-up review: build release 1.1 with the listed
 conditions.
+
+The release build met the conditions. Its routed DEF equals A9's (G34, and
+its sign-off figures equal A9's run), ``make signoff`` passed every step
+including the route, floorplan, scan, unknown-output, power and port
+register checks (G26, G27, G30, G37), and ``make workloads``, the clock
+report, ``make views`` and ``make check-views`` ran on it (G35). For G28,
+the 28 macro clock pins see at most 0.100 ns of slew at the typical corner
+and 0.160 ns at slow (release 1.0: 0.062 and 0.099 ns), and the 3,219 gate
+clock pins at most 0.302 and 0.426 ns (0.209 and 0.255 ns), all within the
+library limits that the sign-off's electrical check holds. A macro's clock
+arrives up to 0.094 ns after its earliest capture register at slow (release
+1.0: 0.074 ns), so the specification's sentence that the macro clock is not
+later than the capture clock held for the tree's structure, not for routed
+arrival; it now gives the measured figure, and the read paths meet setup by
++0.309 ns. G24 stays open (run record *Release 1.1*).

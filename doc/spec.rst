@@ -497,8 +497,9 @@ The 512 x 32 macros take 6.4 ns and the 256 x 32 banks 5.3 ns from clock to
 read data at the slow corner, of the 8 ns period. Read data is therefore
 captured by a register at the macro's pins with no logic in front of it, and
 the capture register loads only after a read. The macros are clocked from the
-same root-gated clock as their capture registers, so the macro clock is not
-later than the capture clock.
+same root-gated clock as their capture registers, and a macro's clock arrives
+at most about 0.1 ns after the earliest of its capture registers at the slow
+corner (0.094 ns in release 1.1), which the read path's setup covers.
 
 Clock gating
 ^^^^^^^^^^^^

@@ -126,3 +126,14 @@ specification's uncertainty. Area is the cell area without macros.
      -
      - 0
      -
+   * - ``13-release-1.1.rst``
+     - ``17c1896`` (layout of A9)
+     - release 1.1: A9's whole sign-off, the release build's whole sign-off
+       and own checks (SIGNOFF PASS, 21 of 21 steps), workloads, views,
+       release bars, DRC with the extra and density rules
+     - +0.188
+     - 0
+     - +0.070
+     - -
+     - 0
+     - 2.358
