@@ -106,3 +106,147 @@ port skew and clock-pin slew must pass, and their figures are reported beside
 release 1.0's. The release targets (clock power at most 30 mW, total at most
 148 mW, routed skew at most 0.35 ns) are reported with their best figures
 and causes.
+
+Release build
+-------------
+
+A clean clone of commit ``17c1896`` was built with ``make final THREADS=8``
+into an empty build folder (8 minutes). Its routed DEF equals A9's (sha256
+``62589d4f33ff0387...``), so the release layout is the one that the review
+judged. ``make signoff THREADS=8`` then ran the whole sign-off with
+``--record`` and the project's own checks (54 minutes)::
+
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fseq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   ...
+   pass  power/idle: 11.2% of full load (at most 15%)
+   pass  power/half: 54.0% of full load (at most 60%)
+   port registers: passed
+   steps: 21 passed, 0 failed
+
+Every figure of the sign-off equals A9's run above, and ``runs/signoff.csv``
+is this run's record. ``make workloads`` on the same build gave, at the
+typical corner:
+
+::
+
+   workload  total mW  cells mW  clock mW  macros mW  VDD %             VSS %             VDD % x1.25  VSS % x1.25  minutes
+   idle      10.68     10.64     5.43      0.04       0.073 (0.875 mV)  0.066 (0.797 mV)  0.091        0.083        11
+   half-bar  79.12     51.90     18.63     27.22      0.348 (4.17 mV)   0.408 (4.9 mV)    0.435        0.511        13
+   workload  150.75    96.34     32.96     54.40      0.479 (5.74 mV)   0.575 (6.9 mV)    0.598        0.719        14
+
+Against the criterion
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure of the specification
+     - release 1.0
+     - release 1.1
+   * - setup, worst, every mode
+     - +0.132 ns
+     - +0.188 ns
+   * - hold, worst, every mode
+     - +0.067 ns
+     - +0.070 ns
+   * - total power, idle, half-bar, full load
+     - 11.89, 82.49, 156.37 mW
+     - 10.68, 79.12, 150.75 mW
+   * - idle and half-bar share of standard-cell power (``make check-power``)
+     - 11.7%, 54.3%
+     - 11.2%, 54.0%
+   * - flops behind clock gates
+     - 98.8%
+     - 98.8%
+   * - static drop at full load, worst rail
+     - 0.607%
+     - 0.575%
+   * - column period
+     - 4,352 cycles
+     - 4,352 cycles
+   * - outline
+     - 5,823,642 um2
+     - 5,823,642 um2
+   * - DRC (main deck) and LVS
+     - pass
+     - pass
+
+No figure of the specification is worse. Figures that are not the
+specification's and that moved the other way (design review, G36 and G38):
+mean ``clk`` arrival at slow 2.939 against 2.701 ns, skew at the fast corner
+0.341 against 0.219 ns (flow's report), sign-off's skew figure 0.529
+against 0.517 ns, its port skew 0.257 against 0.175 ns (a scan chain's
+head; every interface is within 0.214 ns, ``make check-port-registers``),
+clock-pin slew 141.7 against 72.7 ps, hold at slow +0.112 against +0.124 ns,
+removal at fast +0.110 against +0.115 ns, shift setup at fast +7.504 against
++7.520 ns, and idle drop 0.073% against 0.072%.
+
+Targets of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.0
+     - release 1.1
+     - status
+   * - clock power, full load
+     - 30 mW
+     - 38.46 mW
+     - 32.96 mW
+     - missed
+   * - total power, full load
+     - 148 mW
+     - 156.37 mW
+     - 150.75 mW
+     - missed
+   * - ``clk`` skew, slow, routed (clock report)
+     - 0.35 ns
+     - 0.546 ns
+     - 0.532 ns
+     - missed
+   * - idle and half-bar totals
+     - 11.89 and 82.49 mW
+     - 11.89, 82.49 mW
+     - 10.68, 79.12 mW
+     - met
+
+Each missed target was missed by three or more attempts aimed at different
+causes; the causes are in the Decision of the run record *Clock power, skew
+and cells of release 1.0*.
+
+Release bars
+^^^^^^^^^^^^
+
+``signoff run signoff/fseq.toml --release -j 8`` on the same build (47
+minutes), with ``record`` now holding the run to this build's
+``runs/signoff.csv``::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fseq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make views`` and ``make check-views`` on the same build read every view
+back with no failed item (77 items): every SDC file, one a mode and corner,
+meets setup and hold read alone (worst hold +0.0677 ns at the fast corner),
+and every port path of the timing model lies within 10 ps of flat timing
+(largest 7.6 ps at the slow corner). ``make check-views-case`` saw its four
+bad cases fail. The views are one corner a session, and the timing model is
+written from constraints without ``set_driving_cell``.
+
+Clock pins
+^^^^^^^^^^
+
+``scripts/clock_pins.tcl`` at the typical and slow corners (release 1.0 in
+parentheses)::
+
+   corner typ: 28 macro clock pins, worst slew 0.100 ns; 3219 clock gate CLK pins, worst slew 0.302 ns; macro clock later than its earliest capture register by at most 0.052 ns
+   corner slow: 28 macro clock pins, worst slew 0.160 ns; 3219 clock gate CLK pins, worst slew 0.426 ns; macro clock later than its earliest capture register by at most 0.094 ns
+
+(0.062, 0.209 and 0.032 ns at typical; 0.099, 0.255 and 0.074 ns at slow.)
