@@ -3,9 +3,9 @@ Clock power, skew and cells of release 1.0, and the attempts on them
 
 Where the clock network's power and skew go in the signed-off layout of
 release 1.0 (commit ``9355580``, runs/07-signoff.rst), and what each attempt
-to recover them changed. Release 1.1 was not built from these attempts: none
-met the targets, and the best were not clean enough to sign off in place of
-1.0 (see Decision). Main keeps the flow of release 1.0.
+to recover them changed. No attempt met the targets of release 1.1. The
+best, A9, became release 1.1 after two reviews and a whole sign-off (see
+Decision, and the run record *Release 1.1*).
 
 How the figures were made
 -------------------------
@@ -703,6 +703,7 @@ the same placement, tree and routed DEF as the trial (``3_place.odb`` and
 two blocking faults: A9 is worse than release 1.0 in setup at slow
 (+0.106 against +0.121 ns), routed skew at fast (0.341 against 0.219 ns) and
 clock-pin slew, and its slew at the typical corner (145 ps) sits 5 ps under
-the sign-off limit with no repair but a new tree. Release 1.1 was therefore
-not built. Main keeps release 1.0's flow, and release 1.0 stays the
-signed-off release.
+the sign-off limit with no repair but a new tree. The whole sign-off of A9's
+layout then read setup +0.188 ns, hold +0.070 ns and 141.7 ps of slew, and a
+follow-up review (rows G34 to G39) allowed a release build under named
+conditions. A9 is release 1.1 (run record *Release 1.1*).
