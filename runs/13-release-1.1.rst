@@ -250,3 +250,37 @@ parentheses)::
    corner slow: 28 macro clock pins, worst slew 0.160 ns; 3219 clock gate CLK pins, worst slew 0.426 ns; macro clock later than its earliest capture register by at most 0.094 ns
 
 (0.062, 0.209 and 0.032 ns at typical; 0.099, 0.255 and 0.074 ns at slow.)
+
+DRC with the extra and density rules
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/fseq-density.toml --only drc -j 4`` on the release
+layout ran the main deck, the kit's extra rules and its density rules, 862
+rules in all, in 105 minutes beside the other runs; the single-core part of
+the extra rules was the last to end. No rule of the main deck or the extra
+rules left a marker. The density rules left 79, because the block's GDS
+holds no fill::
+
+   PASS  deck: ran 862 KLayout rules, density
+   fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+   fail rule/M1.j, M2.j, M3.j, M4.j: 1 each, min. global Metal1 to Metal4 density 35%
+   fail rule/M2Fil.h: 33, M3Fil.h: 13, M4Fil.h: 27 (Metal2 to Metal4 under 25% in an 800 x 800 um window)
+   fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+   SIGNOFF FAIL fseq-density (not signed off): 0 passed; failed: drc
+
+The deck's density table gives Activ 31.0%, GatPoly 15.1%, Metal1 29.3%,
+Metal2 18.4%, Metal3 25.7%, Metal4 21.7%, Metal5 41.2%, TopMetal1 47.6% and
+TopMetal2 0%. Release 1.0's layout, in a run on the same configuration that
+was stopped after its density part, read within 0.4 points of these
+(GatPoly 14.9%). The cause is the missing fill, not the clock
+change: Activ, GatPoly and metal fill in the block's GDS, in tiles, would
+clear it, and TopMetal2, which the block leaves to the chip, is filled at
+the chip. The fill is not built; the release configuration leaves density
+out, and this result is listed as open.
+
+CI
+^^
+
+``bash .ci/run`` with an empty HOME in a fresh clone of commit ``198759f``
+(the release flow and checks; later commits change documents and records):
+9 of 9 steps passed in 13.4 minutes.
