@@ -274,8 +274,9 @@ registers have no reset.
 -----------
 
 Each attempt started from release 1.0's placement (``3_place.odb`` of commit
-``9355580``) and changed only what its line says. The hooks are in
-``flow/trials/`` and ``tools/trials/`` (not part of the flow), and the tree builder's settings of
+``9355580``) and changed only what its line says. The hooks were in
+``flow/trials/`` and ``tools/trials/`` (not part of the flow, and removed
+after release 1.1; commit ``b14f580`` holds them), and the tree builder's settings of
 each attempt, with the commands that ran them, are listed in tools/README.rst
 (Clock tree trials). From A3 to A10, each leaf gate stands at the centre of
 its registers (``flow/trials/place_leaf_centre.tcl`` in the place stage); A11
