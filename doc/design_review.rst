@@ -617,3 +617,97 @@ arrives up to 0.094 ns after its earliest capture register at slow (release
 later than the capture clock held for the tree's structure, not for routed
 arrival; it now gives the measured figure, and the read paths meet setup by
 +0.309 ns. G24 stays open (run record *Release 1.1*).
+
+Release 1.2: thermal trip
+-------------------------
+
+The thermal trip (specification, section Thermal trip) changes the
+architecture, so the specification, the interface rows and the ECO plan
+(``doc/eco.rst``) with its RTL patch were reviewed before the patch was
+applied to the layout. The review worked the trip and clear at every edge of a
+slot, resets, INIT, BIST and an idle trip, a limit written during a step, the
+timing of the new paths, the new flops' clocks and scan places and the cell
+count through the specification and the patched RTL, and simulated the trip
+cycle at eight and four lanes, the reset values and a trip and clear in a page
+on the patched RTL. Cases that it found correct are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The first edit list matched nets by 512 random patterns, so signals
+       that are almost never 1 (address decodes, the slot's last cycle) all
+       looked equal: seven ``core_rdata`` bits were left unchanged (TRIP_LIMIT
+       would read 0x83EB after reset), the STATUS and TRIP decodes were merged,
+       every ``silent`` and ``trip_limit`` flop hung on die 0's fire-word gate,
+       and the 40 new reset pins went to the root of the reset tree.
+     - blocking
+     - A register or macro pin counts as changed where 4,096 biased patterns
+       (segments with ones at 1/2, 1/16, 15/16, 1/64 and 63/64) tell it apart
+       or where it reads a new register; every layout net used in place of a
+       new one is proved equal or complementary by z3. Clocks are found by
+       name, reset, scan enable and scan place come from the nearest register
+       clocked alike.
+     - the equivalence of the ECO's netlist with the patched RTL; the trip
+       runs of the bench on the ECO's netlist
+   * - T2
+     - A 16-bit comparison after the zone adder would sit on a path with
+       +0.231 ns of slack at the slow corner (``mean_q``), which the ECO may
+       not resize.
+     - blocking
+     - The comparison reads the zone sum, which holds the finished zone's
+       total for one cycle, in the cycle after; TRIP is set one cycle later
+       (the edge that ends cycle c_z + 2), still within the slot.
+     - setup at the slow corner in the ECO's sign-off; the trip cycle in the
+       bench at eight and four lanes
+   * - T3
+     - The AND of the fire lines and the heat gate sat on paths with +0.189
+       and +0.370 ns, and the read multiplexer grows on bits with +0.229 ns.
+     - should fix
+     - The line gate is on the fire word, a register set once a slot; the
+       heat is zeroed at the bank's write port, after the write-back
+       register; the read multiplexer is copied as synthesized and placed
+       anew.
+     - setup and hold of ``fire_line``, the bank write data and
+       ``core_rdata`` in the ECO's sign-off; ``make check-port-registers``
+   * - T4
+     - The plan named the new flops' clocks by description, and two banks
+       fit "the width registers"; the wrong one cuts pulses mid-slot, and
+       ``trip_event`` below a leaf gate would stick for a slot.
+     - should fix
+     - Each new flop joins the leaf net of a register that the new netlist
+       clocks by the same leaf gate (``silent`` with its die's
+       ``fire_pulse.width_q``), or by no leaf gate under the same root gate
+       (``trip_event`` with its unit's every-cycle registers, ``trip`` with
+       the register file's).
+     - the equivalence run (clock gates proved as enables); the bench's trip
+       and clear runs on the ECO's netlist
+   * - T5
+     - The method had no clock step: a new leaf gate and 40 clock loads, on
+       leaves of up to 8 sinks, with clock-pin slew at 141.7 of 150 ps.
+     - should fix
+     - A new flop takes the nearest of sixteen leaf nets that has at most
+       eight pins; TRIP_LIMIT gets a leaf gate for each eight flops, hung
+       beside the nearest gate of the same clock.
+     - the clock-pin slew of every pin and the sign-off's fanout and slew
+       checks on the ECO's layout
+   * - T6
+     - The new long nets run about 3.5 mm, not 2.4 mm.
+     - note
+     - the plan's figure corrected; the nets are repaired as new nets
+     - setup of ``trip_event`` at the slow corner
+   * - T7
+     - "Behaves as release 1.1" is false for the reads of ID and 0x00A; a
+       read at the setting edge cannot be aimed from the ports; the heat
+       shows only through later temperatures.
+     - note
+     - The specification says what stays as in release 1.1 and that the
+       heat is seen through later steps; the bench probes the core edge
+       where it checks the setting cycle.
+     - the bench's trip runs

@@ -167,8 +167,8 @@ not listed read 0. Reset values apply at core reset.
    * - 0x000
      - ID
      - RO
-     - 0xF5E0_0801
-     - [31:16] 0xF5E0, [15:8] LANES, [7:0] 1
+     - 0xF5E0_0802
+     - [31:16] 0xF5E0, [15:8] LANES, [7:0] release: 2 (1 in release 1.1)
    * - 0x001
      - CTRL
      - WO
@@ -216,6 +216,17 @@ not listed read 0. Reset values apply at core reset.
      - RW
      - 0
      - [7:0] droop coefficient
+   * - 0x00A
+     - TRIP_LIMIT
+     - RW
+     - 0xFFFF
+     - [15:0] trip temperature, 2^-8 degree C (release 1.2)
+   * - 0x00B
+     - TRIP
+     - RO, W1C
+     - 0
+     - [7:0] die d tripped: a step of die d gave a zone mean greater than
+       TRIP_LIMIT; while set, the die's fire lines stay low (release 1.2)
    * - 0x010 + 8s
      - C_SELF[s]
      - RW
@@ -327,6 +338,11 @@ Requests that meet
        performed, a read returns 0); a read completed in about the two
        ``reg_clk`` cycles before may also return 0. Outside these windows
        the outcome is exact
+   * - a trip of die d and a clear of TRIP[d] at one edge
+     - the trip wins, as below
+   * - a write of TRIP_LIMIT during a step
+     - used from the cycle after the write; each zone mean of that step is
+       compared with the old or the new value
    * - an event at the edge that clears a sticky bit or UNDERRUN_COUNT
      - the event wins: the bit stays set, and the count restarts from the
        underruns at that edge

@@ -326,6 +326,72 @@ will be applied with, so it is 0 in an idle step and in phase 15 of a page's
 last print column. W(k+1) is taken by the fire lines at the edge that begins
 slot k+1.
 
+Thermal trip
+------------
+
+Release 1.2 adds a hardware stop for a die whose estimated temperature passes
+a programmable limit, so that a die whose nozzles overheat (when they run dry,
+for example) stops firing before software can react. Release 1.1 has no trip:
+there TRIP_LIMIT and TRIP read 0 and ID[7:0] reads 1.
+
+TRIP_LIMIT (0x00A) holds a temperature in the format of the zone mean M
+(2^-8 degree C), reset 0xFFFF. TRIP (0x00B) holds one sticky bit for each die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - a step of die d (print or idle) whose new mean M_z of any zone z is
+       greater than TRIP_LIMIT
+     - TRIP[d] is set at the edge that ends cycle c_z + 2 of the slot, where
+       c_z is the cycle in which zone z's mean is complete: c_z = 32z + 38
+       at eight lanes, and at four lanes 32z + 38 for die 2j and 32z + 294
+       for die 2j+1. A read performed at that edge still returns the bit as
+       0. The comparison is strict, so the reset value 0xFFFF never trips
+       (M is at most 0xFFFF). A block that never writes TRIP_LIMIT prints,
+       steps and fires exactly as release 1.1 does; only the reads of ID and
+       of the two new addresses differ.
+   * - TRIP[d] is 1 in the last cycle of slot k
+     - the widths that die d applies in slot k+1 are (0, 0, 0) in every
+       zone, in place of W(k+1): no fire line of die d pulses in slot k+1,
+       and the heat H' that the step of slot k+1 writes for die d's nodes is
+       0, since it is that of the widths applied. The heat is seen at the
+       ports only through the temperatures of later steps (the widths that
+       they give and the residual)
+   * - TRIP[d] is 0 in the last cycle of slot k
+     - die d applies W(k+1), as without the trip
+   * - a write of TRIP with bit d set
+     - clears TRIP[d] at the edge that performs the write, unless a trip
+       event of die d is at the same edge: the event wins, as for every
+       sticky bit
+   * - core reset
+     - clears TRIP and TRIP_LIMIT to their reset values, and the widths
+       applied in the first slots are 0 as before
+   * - INIT, BIST
+     - leave TRIP and TRIP_LIMIT as they are; no step runs in the INIT slot
+       or during BIST, so neither sets a bit
+   * - a write of TRIP_LIMIT during a step
+     - used from the cycle after the write; each zone mean of that step is
+       compared with the old or the new value, as for a coefficient write
+       (written between steps)
+
+A trip therefore follows the step: the step of slot k computes the zone means
+that set TRIP[d] within slot k (by the edge that ends cycle 264 at eight
+lanes, since the last zone is complete in cycle 262), so slot k is the last in which die d's fire
+lines pulse, with W(k), and slot k+1 is the first silent slot. The rule of
+the step schedule holds unchanged: the heat that a step takes in is that of
+the pulses actually applied, so the p+2 rule still gives the heat in the
+widths of phase p+2. After a clear that leaves TRIP[d] at 0 in the last cycle
+of slot j, die d applies W(j+1) in slot j+1; that width was computed in slot
+j from temperatures that had taken in no heat while the die was silent. A die
+that is still over the limit trips again in the step of slot j+1 and is silent
+from slot j+2.
+
+``fire_data`` and ``fire_addr`` are unchanged by a trip: the fire word and the
+address of a silent die are driven as usual, and only its fire lines stay
+low. Stepping, the residual, the mapper and the page rules are unchanged.
+
 Register port and resets
 ------------------------
 
