@@ -670,10 +670,13 @@ on the patched RTL. Cases that it found correct are not listed.
      - The AND of the fire lines and the heat gate sat on paths with +0.189
        and +0.370 ns, and the read multiplexer grows on bits with +0.229 ns.
      - should fix
-     - The line gate is on the fire word, a register set once a slot; the
-       heat is zeroed at the bank's write port, after the write-back
-       register; the read multiplexer is copied as synthesized and placed
-       anew.
+     - The heat is zeroed at the bank's write port, after the write-back
+       register. The line gate was first put on the fire word, but the ECO
+       then had to copy each line's window logic, whose routed paths missed
+       setup; the release's line logic is now kept whole and gated at its
+       end, one AND on a path of +0.189 ns. The release's read multiplexer is
+       kept whole, and the new addresses take it over in front of the
+       capture register (run record *Release 1.2*).
      - setup and hold of ``fire_line``, the bank write data and
        ``core_rdata`` in the ECO's sign-off; ``make check-port-registers``
    * - T4
@@ -711,3 +714,75 @@ on the patched RTL. Cases that it found correct are not listed.
        heat is seen through later steps; the bench probes the core edge
        where it checks the setting cycle.
      - the bench's trip runs
+
+A second look at the corrected edit list, before the first ECO run, proved
+all 208 edited pins equal to the new netlist with z3 (and saw the proof fail
+on one swapped connection), found T1 resolved and T4 resolved as to the
+registers offered, and gave the estimate of ``doc/eco.rst`` (Estimate). Its
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - New flops were placed from their data pins before their clock was
+       chosen, so they hung on leaf nets 75 um to 1.9 mm away (a silent flop
+       1,924 um from its gate's other registers).
+     - blocking
+     - Each new flop stands beside the register whose leaf net it joins; a
+       new gate stands beside the nearest gate of its clock, with its
+       registers.
+     - the clock-pin slew of every pin and the clock report of the ECO's
+       layout
+   * - U2
+     - TRIP_LIMIT's flops could take their scan place from any ``clk``
+       register, so shift paths crossed clock branches.
+     - should fix
+     - scan place and reset from a register of the same unit, where one is
+       clocked alike
+     - ``make check-scan`` on the ECO's layout; shift timing in the
+       sign-off
+   * - U3
+     - Reused nets were the roots of repeater trees: decode nets went from
+       7 to 32 loads on drivers the ECO may not resize.
+     - should fix
+     - an input whose net a buffer tree repeats takes the copy whose driver
+       is nearest; repair buffers the nets whose load grew
+     - the sign-off's slew, capacitance and fanout checks
+   * - U4
+     - Placement at the centre of all pins put copied cones up to 995 um
+       from the registers that they feed.
+     - should fix
+     - the placer spreads the new logic with the other cells locked, from
+       positions that weight the driven pins three times and leave out wide
+       nets and the new registers' outputs
+     - setup of ``fire_line``, ``core_rdata`` and the bank write data in
+       the sign-off
+   * - U5
+     - The route stage's repair could resize or move unchanged cells.
+     - should fix
+     - the route stage holds every cell of the start, locked and
+       untouchable, through the repair
+     - the sign-off's frozen placement and cells resized
+   * - U6
+     - TRIP_LIMIT's flops store the complement of the register (reset 1 on
+       a flop that resets to 0), as synthesis builds every such register.
+     - note
+     - none needed
+     - the equivalence of the ECO's netlist
+   * - U7
+     - The new gates had no fanout test.
+     - note
+     - each new gate drives at most eight registers
+     - the sign-off's fanout check
+   * - U8
+     - The plan described the heat gate as it was before T3.
+     - note
+     - the plan now gives the gate at the bank's write port
+     -

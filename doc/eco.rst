@@ -20,7 +20,9 @@ RTL change
      - registers
    * - ``reg_file``
      - TRIP_LIMIT at 0x00A (reset 0xFFFF) and TRIP at 0x00B (sticky, W1C,
-       an event at the clearing edge wins); both readable; ID[7:0] = 2
+       an event at the clearing edge wins); both readable; ID[7:0] = 2. The
+       release's read multiplexer is kept whole (a ``keep`` on its result),
+       and the two registers and the new ID take its addresses over
      - new: ``trip_limit[15:0]`` (enabled by its write), ``trip[7:0]``
        (every cycle). Changed: none of the existing registers; the read data
        is combinational here and is captured in the register port
@@ -37,17 +39,19 @@ RTL change
        unit's root gate)
    * - ``fire_pulse`` (eight)
      - ``silent`` loaded from TRIP[d] when the widths are loaded (last
-       cycle of a slot of a live die); the lines are ANDed with
-       ``~silent``
+       cycle of a slot of a live die); the release's line logic is kept (a
+       ``keep`` on its result) and ANDed with ``~silent``
      - new: ``silent`` (same enable, so the same leaf gate, as the width
        registers). Changed: ``fire_line[7:0]``
    * - ``thermal_lane`` (eight)
-     - the heat of a node of a silent die is 0
-     - changed: ``write_data[31:24]`` (the heat field of the write-back)
+     - the heat field of the bank's write data is 0 for a silent die, after
+       the write-back register
+     - changed: none; the banks' ``B_DIN[31:24]`` pins take the gated
+       field
 
 Widths in the specification's sense are applied as zero by gating the two
 places where the applied widths act: the fire lines and the heat that the
-step writes back. The width registers themselves keep W(k+1), so none of the
+step writes back to the bank. The width registers themselves keep W(k+1), so none of the
 1,728 width flops changes. A die's lines are low and its heat is 0 exactly
 when the widths it applies are (0, 0, 0): a zero width makes no pulse, and
 min(255, 0 + 0) = 0.
@@ -64,8 +68,14 @@ Timing of the new paths
 - ``trip`` to ``silent`` (band C of every die): register to register, one
   cycle; ``silent`` loads only in a slot's last cycle, but no multicycle
   path is declared for it.
-- ``silent`` to ``fire_line`` (one AND before the output register) and to the
-  lane's heat write-back (one gate in the select of the heat field).
+- ``silent`` to ``fire_line`` (one AND after the release's line logic, on a
+  path with +0.189 ns of slack at the slow corner in release 1.1) and to the
+  bank's write data (one AND after the write-back register).
+
+The ``keep`` on the read multiplexer and on the line logic makes synthesis
+build the release's logic as it was, so that the ECO finds it in the layout
+and adds a small gate in front of each changed register, rather than a copy
+of the whole cone placed anew (run record *Release 1.2*, rounds 1 to 3).
 
 Clocks, gating and scan
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -88,22 +98,30 @@ Method
 
 1. patch: applies ``eco/rtl.patch`` to a copy of ``rtl/`` and synthesizes it
    with the release's synthesis script and constraints.
-2. cones: compares the new netlist with release 1.1's routed netlist by
-   random simulation of both from the same register, port and macro values,
-   and lists the registers whose next state changed or that are new. For each,
+2. cones (``scripts/eco_cones.py``): simulates the new netlist and release
+   1.1's routed netlist from the same random values on register, port and
+   macro outputs, in 4,096 patterns whose segments are biased so that rare
+   values of an address or a count occur. A register or macro pin counts as
+   changed where the two differ or where it reads a new register. For each,
    the fan-in cone of the new netlist is copied, except where a net of the
-   cone computes the same function as a net of the routed netlist, which is
-   then used in its place. The result is an edit list of cells, nets and pin
-   connections, written by a script and read by the next stage.
-3. edit: on a copy of release 1.1's routed database, removes the filler
-   cells, applies the edit list, makes each new flop a scan flop in a chain,
-   hangs it on its clock net and removes the cells that drive nothing.
-4. place: puts each new cell at the centre of the pins that it connects and
-   legalises with every other cell held in place.
-5. repair: incremental global routing, then repair of slew, capacitance and
-   timing on the new nets with the unchanged cells held.
-6. route: incremental detailed routing of the new and changed nets, the
-   flow's repair on extracted wires, filler cells.
+   cone equals a routed net or its complement, which z3 proves before the
+   routed net is used. New registers take their clock from a routed register
+   that the new netlist clocks by the same leaf gate, or by no leaf gate under
+   the same root gate. The result is an edit list of cells, nets and pin
+   connections, read by the next stage.
+3. edit (``eco/edit.tcl``): on a copy of release 1.1's routed database,
+   removes the filler cells, starts incremental global routing, applies the
+   edit list, hangs each new flop on the leaf net of the nearest routed
+   register clocked alike and puts it beside that register, makes it a scan
+   flop after that register in its chain with its reset, and removes the
+   cells that drive nothing.
+4. place: with every other cell locked, the placer spreads the new logic
+   from the centre of the pins that it drives and reads, then legalises it.
+5. repair: slew, capacitance and fanout of the new and reloaded nets, with
+   every unchanged cell and net marked untouchable; incremental global
+   routing of every net whose pins changed ends the session.
+6. route (``eco/route.tcl``): detailed routing of those nets, the flow's
+   repair on extracted wires with every unchanged cell held, filler cells.
 7. final: the flow's final report and GDS, from the edited database, as for
    the release.
 
@@ -115,6 +133,28 @@ that starts from release 1.1's routed DEF.
 Estimate
 --------
 
-The estimate is set before the first ECO run, from the change above, and the
-sign-off's own goals for the ECO are set from it (section Review and
-estimate of the design review).
+The review gave the estimate before the first ECO run, from the edit list of
+stage 2, and ``signoff/fseq-eco.toml`` bounds each figure at the upper end of
+its range (design review, Release 1.2: thermal trip).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - range, and the goal's bound
+   * - cells added
+     - 2,000
+     - 1,600 to 2,850
+   * - cells removed
+     - 879
+     - 760 to 900
+   * - cells resized
+     - 15
+     - 0 to 80
+   * - cells moved
+     - 0
+     - 0 to 60
+   * - nets rerouted
+     - 5,000
+     - 3,500 to 8,500

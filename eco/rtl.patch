@@ -109,13 +109,12 @@ diff -ru a/rtl/fire_pulse.v b/rtl/fire_pulse.v
  );
  
    localparam integer SLOT = 2048 / LANES + 16;
-@@ -29,6 +31,16 @@
+@@ -29,6 +31,15 @@
  
    assign widths = width_q;
  
 +  // A die tripped in the slot's last cycle applies widths of 0 in the next
-+  // slot: its lines stay low, and the bank takes no heat for its nodes. The
-+  // gate sits on the fire word, off the path from the slot cycle.
++  // slot: its lines stay low, and the bank takes no heat for its nodes.
 +  always @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      silent <= 1'b0;
@@ -126,14 +125,24 @@ diff -ru a/rtl/fire_pulse.v b/rtl/fire_pulse.v
    // Each line is registered from the cycle that follows, so that it changes
    // on the same edge as the slot cycle it belongs to.
    wire [9:0] cycle_next = slot_cycle + 10'd1;
-@@ -44,7 +56,7 @@
+@@ -44,11 +55,16 @@
        wire [9:0] pre_end = LEAD + pre;
        wire [9:0] fire_start = pre_end + gap;
        wire [9:0] fire_end = fire_start + fire;
 -      wire       zone_fires = |fire_word[16*z +: 16];
-+      wire       zone_fires = (|fire_word[16*z +: 16]) & ~silent;
        wire       in_pre = (cycle_next >= LEAD) & (cycle_next < pre_end);
        wire       in_fire = (cycle_next >= fire_start) & (cycle_next < fire_end);
+ 
+-      assign line_next[z] = zone_fires & (in_pre | in_fire);
++      wire       zone_fires = |fire_word[16*z +: 16];
++
++      // The release's line logic stays as it was, so that the change reuses
++      // it on the release's layout, and the trip gates its result.
++      (* keep *) wire line_base = zone_fires & (in_pre | in_fire);
++
++      assign line_next[z] = line_base & ~silent;
+     end
+   endgenerate
  
 diff -ru a/rtl/fseq.v b/rtl/fseq.v
 --- a/rtl/fseq.v
@@ -242,16 +251,17 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
    localparam [11:0] ADDR_C_SELF0 = 12'h010;
    localparam [11:0] ADDR_C_NBR0 = 12'h011;
    localparam [11:0] ADDR_C_HEAT0 = 12'h012;
-@@ -76,7 +81,7 @@
+@@ -76,7 +81,8 @@
    localparam [11:0] ADDR_BIST_RESULT = 12'h030;
  
    localparam [7:0] LANE_COUNT = LANES;
 -  localparam [31:0] ID_VALUE = {16'hF5E0, LANE_COUNT, 8'h01};
 +  localparam [31:0] ID_VALUE = {16'hF5E0, LANE_COUNT, 8'h02};
++  localparam [31:0] BASE_ID_VALUE = {16'hF5E0, LANE_COUNT, 8'h01};
  
    // decode
    wire       is_table;
-@@ -148,6 +153,14 @@
+@@ -148,6 +154,14 @@
      end
    end
  
@@ -266,7 +276,7 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
    // A stagger of 7 acts as 6, and the register reads back as written.
    genvar die;
    generate
-@@ -191,6 +204,15 @@
+@@ -191,6 +205,15 @@
      end
    end
  
@@ -282,15 +292,104 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
    // underrun count
    // A write clears the count, and underruns of the same edge start the new count.
    reg  [15:0] underrun_count;
-@@ -267,6 +289,8 @@
-         ADDR_AMBIENT: acc_rdata = {8'd0, ambient};
-         ADDR_CURVE_BASE: acc_rdata = {16'd0, curve_base};
-         ADDR_DROOP: acc_rdata = {24'd0, droop};
-+        ADDR_TRIP_LIMIT: acc_rdata = {16'd0, trip_limit};
-+        ADDR_TRIP: acc_rdata = {24'd0, trip};
-         ADDR_C_SELF0: acc_rdata = {16'd0, c_self0};
-         ADDR_C_NBR0: acc_rdata = {16'd0, c_nbr0};
-         ADDR_C_HEAT0: acc_rdata = {16'd0, c_heat0};
+@@ -252,50 +275,64 @@
+   assign status_word = {15'd0, init_pending, underrun_flag, 1'b0, framing_flag, refused_flag,
+                         |bist_result, bist_done_flag, bist_busy, page_active, init_done};
+ 
++  // The release's read multiplexer stays whole, and the trip's registers and
++  // the release number take three of its addresses over, so that the change
++  // reuses the multiplexer on the release's layout.
++  (* keep *) reg [31:0] base_rdata;
++
+   always @(*) begin
+-    acc_rdata = 32'd0;
++    base_rdata = 32'd0;
+     if (is_table) begin
+-      acc_rdata = tab_rdata[32 * pair +: 32];
++      base_rdata = tab_rdata[32 * pair +: 32];
+     end else begin
+       case (acc_addr)
+-        ADDR_ID: acc_rdata = ID_VALUE;
+-        ADDR_STATUS: acc_rdata = status_word;
+-        ADDR_UNDERRUN_COUNT: acc_rdata = {16'd0, underrun_count};
+-        ADDR_DIE_MASK: acc_rdata = {24'd0, die_mask};
+-        ADDR_STAGGER: acc_rdata = {8'd0, stagger_raw};
+-        ADDR_SENSOR_ZONE: acc_rdata = {8'd0, sensor_zone};
+-        ADDR_AMBIENT: acc_rdata = {8'd0, ambient};
+-        ADDR_CURVE_BASE: acc_rdata = {16'd0, curve_base};
+-        ADDR_DROOP: acc_rdata = {24'd0, droop};
+-        ADDR_C_SELF0: acc_rdata = {16'd0, c_self0};
+-        ADDR_C_NBR0: acc_rdata = {16'd0, c_nbr0};
+-        ADDR_C_HEAT0: acc_rdata = {16'd0, c_heat0};
+-        ADDR_C_RES0: acc_rdata = {16'd0, c_res0};
+-        ADDR_K0: acc_rdata = k0;
+-        ADDR_C_SELF1: acc_rdata = {16'd0, c_self1};
+-        ADDR_C_NBR1: acc_rdata = {16'd0, c_nbr1};
+-        ADDR_C_HEAT1: acc_rdata = {16'd0, c_heat1};
+-        ADDR_C_RES1: acc_rdata = {16'd0, c_res1};
+-        ADDR_K1: acc_rdata = k1;
+-        ADDR_BIST_RESULT: acc_rdata = {4'd0, bist_result};
+-        12'h020: acc_rdata = knots[31:0];
+-        12'h021: acc_rdata = knots[63:32];
+-        12'h022: acc_rdata = {24'd0, knots[71:64]};
+-        12'h023: acc_rdata = knots[103:72];
+-        12'h024: acc_rdata = knots[135:104];
+-        12'h025: acc_rdata = {24'd0, knots[143:136]};
+-        12'h026: acc_rdata = knots[175:144];
+-        12'h027: acc_rdata = knots[207:176];
+-        12'h028: acc_rdata = {24'd0, knots[215:208]};
++        ADDR_ID: base_rdata = BASE_ID_VALUE;
++        ADDR_STATUS: base_rdata = status_word;
++        ADDR_UNDERRUN_COUNT: base_rdata = {16'd0, underrun_count};
++        ADDR_DIE_MASK: base_rdata = {24'd0, die_mask};
++        ADDR_STAGGER: base_rdata = {8'd0, stagger_raw};
++        ADDR_SENSOR_ZONE: base_rdata = {8'd0, sensor_zone};
++        ADDR_AMBIENT: base_rdata = {8'd0, ambient};
++        ADDR_CURVE_BASE: base_rdata = {16'd0, curve_base};
++        ADDR_DROOP: base_rdata = {24'd0, droop};
++        ADDR_C_SELF0: base_rdata = {16'd0, c_self0};
++        ADDR_C_NBR0: base_rdata = {16'd0, c_nbr0};
++        ADDR_C_HEAT0: base_rdata = {16'd0, c_heat0};
++        ADDR_C_RES0: base_rdata = {16'd0, c_res0};
++        ADDR_K0: base_rdata = k0;
++        ADDR_C_SELF1: base_rdata = {16'd0, c_self1};
++        ADDR_C_NBR1: base_rdata = {16'd0, c_nbr1};
++        ADDR_C_HEAT1: base_rdata = {16'd0, c_heat1};
++        ADDR_C_RES1: base_rdata = {16'd0, c_res1};
++        ADDR_K1: base_rdata = k1;
++        ADDR_BIST_RESULT: base_rdata = {4'd0, bist_result};
++        12'h020: base_rdata = knots[31:0];
++        12'h021: base_rdata = knots[63:32];
++        12'h022: base_rdata = {24'd0, knots[71:64]};
++        12'h023: base_rdata = knots[103:72];
++        12'h024: base_rdata = knots[135:104];
++        12'h025: base_rdata = {24'd0, knots[143:136]};
++        12'h026: base_rdata = knots[175:144];
++        12'h027: base_rdata = knots[207:176];
++        12'h028: base_rdata = {24'd0, knots[215:208]};
+         default: begin
+           if (is_sample) begin
+-            acc_rdata = {15'd0, sample_exists[die_index], sample[16 * die_index +: 16]};
++            base_rdata = {15'd0, sample_exists[die_index], sample[16 * die_index +: 16]};
+           end else if (is_residual) begin
+-            acc_rdata = {{16{residual[16 * die_index + 15]}}, residual[16 * die_index +: 16]};
++            base_rdata = {{16{residual[16 * die_index + 15]}}, residual[16 * die_index +: 16]};
+           end
+         end
+       endcase
+     end
+   end
+ 
++  always @(*) begin
++    case (acc_addr)
++      ADDR_ID: acc_rdata = ID_VALUE;
++      ADDR_TRIP_LIMIT: acc_rdata = {16'd0, trip_limit};
++      ADDR_TRIP: acc_rdata = {24'd0, trip};
++      default: acc_rdata = base_rdata;
++    endcase
++  end
++
+ endmodule
 diff -ru a/rtl/thermal_lane.v b/rtl/thermal_lane.v
 --- a/rtl/thermal_lane.v
 +++ b/rtl/thermal_lane.v
