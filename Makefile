@@ -93,9 +93,26 @@ check-case:
 clean:
 	rm -rf $(BUILD)/*
 
-SIGNOFF_RUN = signoff run signoff/fseq.toml -j $(THREADS)
-ROUTE_CHECKS = $(BUILD)/route_checks
-ROUTE_DRC = $(BUILD)/reports/ihp-sg13g2/$(TOP)/base/5_route_drc.rpt
+# Release 1.2 is release 1.1's layout with the ECO of eco/ (make eco), and
+# the checks below read it. LAYOUT_VARIANT=base SIGNOFF_CONFIG=signoff/fseq.toml
+# reads release 1.1's own layout (make signoff-release-1.1).
+LAYOUT_VARIANT ?= eco
+SIGNOFF_CONFIG ?= signoff/fseq-eco.toml
+ifeq ($(LAYOUT_VARIANT),eco)
+LAYOUT_DONE = eco
+DESIGN_RTL = $(ECO_RTL)
+DESIGN_SYNTH = $(ECO)/synth
+BENCH_DIR = $(ECO_SOURCES)
+LAYOUT_CHECKS = check-eco-frozen
+else
+LAYOUT_DONE = final
+DESIGN_RTL = $(RTL)
+DESIGN_SYNTH = $(BUILD)/synth
+endif
+LAYOUT = $(BUILD)/results/ihp-sg13g2/$(TOP)/$(LAYOUT_VARIANT)
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+ROUTE_CHECKS = $(BUILD)/route_checks_$(LAYOUT_VARIANT)
+ROUTE_DRC = $(BUILD)/reports/ihp-sg13g2/$(TOP)/$(LAYOUT_VARIANT)/5_route_drc.rpt
 ROUTE_CASE = tests/cases/route_reports
 
 # Each step runs even where an earlier one failed, and the last line counts them.
@@ -111,18 +128,26 @@ define steps
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: ci signoff signoff-sources signoff-full route-reports check-route check-route-case equivalence equivalence-final \
+.PHONY: ci signoff signoff-release-1.1 signoff-sources signoff-full route-reports check-route check-route-case equivalence equivalence-final \
   equivalence-case early feed-points check-feed-points
 
 # The flow's steps run once, in order, and the checks after them read what they
 # built.
+# CI routes release 1.1's layout and applies the ECO to the routed database.
 ci:
-	$(call steps,signoff-sources route check-route check-route-case equivalence early check check-case check-feed-points)
+	$(call steps,signoff-sources route check-route-case early check check-case check-feed-points eco-ci)
 
-signoff: final
-	$(call steps,signoff-full check-route equivalence-final check check-feed-points $(CHECKS_TARGETS) $(CHECKS_CASES))
+eco-ci:
+	$(MAKE) --no-print-directory eco-close ECO_FROM=route
+	$(call steps,check-route equivalence)
 
-signoff-sources:
+signoff: $(LAYOUT_DONE)
+	$(call steps,signoff-full check-route equivalence-final check check-feed-points $(LAYOUT_CHECKS) $(CHECKS_TARGETS) $(CHECKS_CASES))
+
+signoff-release-1.1:
+	$(MAKE) --no-print-directory signoff LAYOUT_VARIANT=base SIGNOFF_CONFIG=signoff/fseq.toml
+
+signoff-sources: $(if $(filter eco,$(LAYOUT_VARIANT)),eco-sources)
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 signoff-full:
@@ -132,7 +157,7 @@ signoff-full:
 route-reports:
 	@rm -rf $(ROUTE_CHECKS) && mkdir -p $(ROUTE_CHECKS)
 	for corner in slow fast; do \
-	  ROUTE_CORNER=$$corner LAYOUT_DATABASE=$(RESULTS)/5_route.odb ROUTE_REPORTS=$(ROUTE_CHECKS) \
+	  ROUTE_CORNER=$$corner LAYOUT_DATABASE=$(LAYOUT)/5_route.odb ROUTE_REPORTS=$(ROUTE_CHECKS) \
 	    ROUTE_NETLIST=$(ROUTE_CHECKS)/5_route.v SDC_FILE=constraints/func.sdc \
 	    $(LAYOUT_SCRIPT) scripts/route_reports.tcl > $(ROUTE_CHECKS)/session_$$corner.log 2>&1 \
 	    || { tail -20 $(ROUTE_CHECKS)/session_$$corner.log; exit 1; }; \
@@ -152,17 +177,17 @@ check-route-case:
 	@echo "$(ROUTE_CASE) fails as it should"
 
 equivalence: route-reports
-	$(EQUIVALENCE) $(ROUTE_CHECKS)/5_route.v $(BUILD)/synth build/equivalence $(THREADS) $(RTL)
+	$(EQUIVALENCE) $(ROUTE_CHECKS)/5_route.v $(DESIGN_SYNTH) build/equivalence $(THREADS) $(DESIGN_RTL)
 
 equivalence-final:
-	$(EQUIVALENCE) $(RESULTS)/6_final.v $(BUILD)/synth build/equivalence_final $(THREADS) $(RTL)
+	$(EQUIVALENCE) $(LAYOUT)/6_final.v $(DESIGN_SYNTH) build/equivalence_final $(THREADS) $(DESIGN_RTL)
 
 # One AND turned into an OR must be found. This takes about six minutes, so it
 # stays out of CI.
 equivalence-case:
 	@mkdir -p $(BUILD)/equivalence_case
 	awk -f tests/cases/equivalence_swap.awk $(ROUTE_CHECKS)/5_route.v > $(BUILD)/equivalence_case/5_route.v
-	@if $(EQUIVALENCE) $(BUILD)/equivalence_case/5_route.v $(BUILD)/synth build/equivalence_case $(THREADS) $(RTL); then \
+	@if $(EQUIVALENCE) $(BUILD)/equivalence_case/5_route.v $(DESIGN_SYNTH) build/equivalence_case $(THREADS) $(DESIGN_RTL); then \
 	  echo "the equivalence check passed a netlist with a swapped gate"; false; \
 	else echo "the netlist with a swapped gate fails as it should"; fi
 
@@ -185,3 +210,4 @@ include scripts/views.mk
 include scripts/bench.mk
 include scripts/workloads.mk
 include scripts/clock.mk
+include eco/eco.mk

@@ -12,7 +12,8 @@ BENCH_MODELS = $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(BENCH_KIT)/sg1
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-BENCH_SOURCES = $(sort $(wildcard rtl/*.v)) model/fseq_model_pkg.sv model/fseq_model.sv tb/fseq_tb.sv
+BENCH_DIR ?= .
+BENCH_SOURCES = $(addprefix $(BENCH_DIR)/,$(sort $(wildcard rtl/*.v)) model/fseq_model_pkg.sv model/fseq_model.sv tb/fseq_tb.sv)
 
 .PHONY: bench-lanes4
 

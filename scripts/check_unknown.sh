@@ -7,6 +7,7 @@ out=$2
 threads=$3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 simulate=${NETLIST_SIM:?NETLIST_SIM names no simulator script}
+bench=${BENCH_DIR:-.}
 mkdir -p "$out"
 
 # latency run of the testbench on the netlist, watched at the ports
@@ -16,7 +17,7 @@ mkdir -p "$out"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" -- \
-  "$netlist" model/fseq_model_pkg.sv model/fseq_model.sv tb/fseq_tb.sv scripts/control_x_monitor.sv \
+  "$netlist" "$bench"/model/fseq_model_pkg.sv "$bench"/model/fseq_model.sv "$bench"/tb/fseq_tb.sv scripts/control_x_monitor.sv \
   +test=latency > /dev/null
 status=$?
 

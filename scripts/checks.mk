@@ -6,9 +6,10 @@ CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 CHECKS = build/checks
 BUILD ?= build/pnr
-CHECKS_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/base
+CHECKS_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/$(LAYOUT_VARIANT)
 CHECKS_NETLIST = $(CHECKS_LAYOUT)/6_final.v
-CHECKS_SIM = NETLIST_SIM=$(TOOLS_DIR)/netlist_sim.sh
+BENCH_DIR ?= .
+CHECKS_SIM = NETLIST_SIM=$(TOOLS_DIR)/netlist_sim.sh BENCH_DIR=$(BENCH_DIR)
 
 CHECKS_TARGETS = check-scan check-unknown check-gating check-outline check-power check-topmetal2 check-port-registers
 CHECKS_CASES = check-scan-case check-scan-setup-case check-scan-hold-case check-unknown-case check-gating-case \
@@ -68,7 +69,7 @@ check-unknown-case:
 	@echo "tests/cases/unknown_ready_unreset.awk fails as it should"
 
 # port registers within 0.3 ns of their clock's mean arrival, both corners
-CHECKS_CLOCK_REPORT = $(BUILD)/reports/ihp-sg13g2/fseq/base/6_clock.rpt
+CHECKS_CLOCK_REPORT = $(BUILD)/reports/ihp-sg13g2/fseq/$(LAYOUT_VARIANT)/6_clock.rpt
 CHECKS_PORT_OFFSET_NS = 0.3
 
 check-port-registers:
@@ -126,7 +127,7 @@ CHECKS_POWER_RUNS = workload half-bar idle
 CHECKS_IDLE_PCT = 15
 CHECKS_HALF_PCT = 60
 
-$(CHECKS_POWER)/%.saif: $(CHECKS_NETLIST) model/fseq_model_pkg.sv model/fseq_model.sv tb/fseq_tb.sv \
+$(CHECKS_POWER)/%.saif: $(CHECKS_NETLIST) $(BENCH_DIR)/model/fseq_model_pkg.sv $(BENCH_DIR)/model/fseq_model.sv $(BENCH_DIR)/tb/fseq_tb.sv \
   scripts/power_activity.sh scripts/saif_pins.tcl scripts/netlist.tcl
 	$(CHECKS_SIM) scripts/power_activity.sh $* $(CHECKS_NETLIST) $(CHECKS_POWER) $(THREADS)
 

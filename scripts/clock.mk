@@ -3,7 +3,7 @@
 # cells, wires and latency by level (run record Clock power, skew and cells of release 1.0). The power comes
 # from the sign-off's power check on the same layout (build/signoff-full).
 CLOCK_RECORD = build/clock
-CLOCK_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/base
+CLOCK_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/$(LAYOUT_VARIANT)
 CLOCK_SIGNOFF ?= build/signoff-full
 
 .PHONY: clock-record clock-estimate

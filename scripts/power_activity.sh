@@ -8,6 +8,7 @@ out=$3
 threads=$4
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 simulate=${NETLIST_SIM:?NETLIST_SIM names no simulator script}
+bench=${BENCH_DIR:-.}
 mkdir -p "$out"
 sources=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -15,7 +16,7 @@ sources=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" --
-  "$netlist" model/fseq_model_pkg.sv model/fseq_model.sv tb/fseq_tb.sv +test="$run"
+  "$netlist" "$bench"/model/fseq_model_pkg.sv "$bench"/model/fseq_model.sv "$bench"/tb/fseq_tb.sv +test="$run"
 )
 
 # whole run, for its result and its window of sustained columns

@@ -1,7 +1,7 @@
 BUILD ?= build/pnr
 VIEWS ?= build/views
 VIEWS_WORK = $(VIEWS)-work
-VIEWS_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/base
+VIEWS_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/$(LAYOUT_VARIANT)
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func shift mbist
 VIEWS_MODEL_SDC = $(VIEWS_WORK)/model_constraints/func.sdc

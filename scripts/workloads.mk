@@ -21,7 +21,7 @@ workloads: $(addprefix workload-,$(WORKLOADS))
 	@$(WORKLOADS_READ)
 
 $(addprefix workload-,$(WORKLOADS)): workload-%:
-	signoff run signoff/fseq.toml --only power,ir -D workload=test=$* -j $(WORKLOADS_THREADS) --out $(WORKLOADS_OUT)/$*
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=$* -j $(WORKLOADS_THREADS) --out $(WORKLOADS_OUT)/$*
 
 workloads-table:
 	@$(WORKLOADS_READ)

@@ -1,0 +1,2 @@
+read_db $::env(LAYOUT_DATABASE)
+write_verilog $::env(LAYOUT_NETLIST)
