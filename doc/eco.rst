@@ -72,6 +72,13 @@ Timing of the new paths
   path with +0.189 ns of slack at the slow corner in release 1.1) and to the
   bank's write data (one AND after the write-back register).
 
+The ECO's synthesis reads ``eco/synth.sdc``, the functional constraints with
+a budget of 2 ns from TRIP_LIMIT to each ``trip_event``: with a whole period
+to spare, synthesis built each comparison as a ripple of 16 gates, which
+missed setup by up to 1.46 ns once TRIP_LIMIT had crossed the routed block
+from a late leaf gate. The budget acts at synthesis only; the sign-off times
+the path against the period.
+
 The ``keep`` on the read multiplexer and on the line logic makes synthesis
 build the release's logic as it was, so that the ECO finds it in the layout
 and adds a small gate in front of each changed register, rather than a copy

@@ -41,8 +41,9 @@ eco-sources:
 	  for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done)
 
 eco-synth: eco-sources
-	$(call stage,eco-synth,$(ECO_RTL) $(CONSTRAINTS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(ECO)/synth/synth.v,\
-	  $(SYNTHESIS) $(TOP) $(ECO)/synth constraints/func.sdc $(THREADS) $(ECO_RTL) > $(ECO)/synth.log 2>&1 \
+	$(call stage,eco-synth,$(ECO_RTL) $(CONSTRAINTS) eco/synth.sdc $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(ECO)/synth/synth.v,\
+	  rm -rf $(ECO)/constraints && mkdir -p $(ECO)/constraints && cp $(CONSTRAINTS) eco/synth.sdc $(ECO)/constraints/ && \
+	  $(SYNTHESIS) $(TOP) $(ECO)/synth $(ECO)/constraints/synth.sdc $(THREADS) $(ECO_RTL) > $(ECO)/synth.log 2>&1 \
 	  || { tail -20 $(ECO)/synth.log; false; })
 
 # edit list: the changed registers' and macro pins' cones, with the layout's
@@ -62,7 +63,7 @@ eco-edit: eco-cones
 
 # detailed routing and repair on extracted wires
 eco-route: eco-edit
-	$(call stage,eco-route,$(KEYS)/eco-edit eco/route.tcl $(TOOLS_DIR)/route_repair.tcl $(FLOW_CONFIG),$(ECO_RESULTS)/eco_5_repair.odb,\
+	$(call stage,eco-route,$(KEYS)/eco-edit eco/route.tcl $(TOOLS_DIR)/eco_route_repair.tcl $(TOOLS_DIR)/eco.mk $(FLOW_CONFIG),$(ECO_RESULTS)/eco_5_repair.odb,\
 	  $(ECO_ENV) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_route \
 	  > $(ECO)/route.log 2>&1 || { tail -20 $(ECO)/route.log; false; })
 

@@ -161,39 +161,34 @@ proc nearest {inst names} {
   return $best
 }
 
-# A new register goes where its data input's net already runs, or else where
-# its data pins lie, beside the nearest register clocked alike whose leaf net
-# has room within the kit's fanout limit of eight, if one lies nearly as near.
-proc data_point {inst} {
-  set net [[$inst findITerm D] getNet]
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach pass {old any} {
-    foreach net [list [[$inst findITerm D] getNet] [[$inst findITerm Q] getNet]] {
-      foreach other [$net getITerms] {
-        set peer [$other getInst]
-        if {$peer eq $inst || ![$peer isPlaced]} continue
-        if {$pass eq "old" && [dict exists $::created_names [$peer getName]]} continue
-        set box [$peer getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-        incr count
-      }
-      if {$pass eq "old"} break
-    }
-    if {$count > 0} break
+# A new register joins the leaf net of a register clocked alike. Where its
+# data input comes from a net of the layout, that register is the one nearest
+# to a pin of the net, so that the net grows least; otherwise the one nearest
+# to its data pins. Among registers nearly as near, a leaf net with room
+# within the kit's fanout limit of eight comes first.
+proc old_pins {inst} {
+  set points {}
+  foreach other [[[$inst findITerm D] getNet] getITerms] {
+    set peer [$other getInst]
+    if {$peer eq $inst || ![$peer isPlaced] || [dict exists $::created_names [$peer getName]]} continue
+    lappend points [$peer getLocation]
   }
-  if {$count == 0} { return [$inst getLocation] }
-  return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+  return $points
 }
 
-proc nearest_leaf {point names} {
+proc nearest_leaf {inst names} {
+  set points [old_pins $inst]
+  if {[llength $points] == 0} { set points [list [$inst getLocation]] }
   set ranked {}
   foreach name $names {
     set other [$::block findInst $name]
     set q [$other getLocation]
-    lappend ranked [list [expr {abs([lindex $q 0] - [lindex $point 0]) + abs([lindex $q 1] - [lindex $point 1])}] $other]
+    set best -1
+    foreach point $points {
+      set d [expr {abs([lindex $q 0] - [lindex $point 0]) + abs([lindex $q 1] - [lindex $point 1])}]
+      if {$best < 0 || $d < $best} { set best $d }
+    }
+    lappend ranked [list $best $other]
   }
   set ranked [lsort -integer -index 0 $ranked]
   set reach [expr {max(1.5 * [lindex $ranked 0 0], [lindex $ranked 0 0] + 40000)}]
@@ -267,7 +262,7 @@ dict for {name peers} $::gates {
 foreach inst $::flops {
   set name [$inst getName]
   if {[dict exists $::clock_from $name]} {
-    set peer [nearest_leaf [data_point $inst] [dict get $::clock_from $name]]
+    set peer [nearest_leaf $inst [dict get $::clock_from $name]]
     attach $inst CLK [[[$peer findITerm CLK] getNet] getName]
     place_at $inst [$peer getLocation]
     puts "clock: $name beside [$peer getName]"
@@ -283,7 +278,7 @@ place_cells $logic
 
 # a net that a buffer tree repeats is taken from the copy nearest the cell
 set realiased 0
-foreach inst $logic {
+foreach inst $::created {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} continue
     set net [$iterm getNet]
@@ -352,17 +347,13 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set file [open $::env(ECO_RESULTS)/eco_held.txt w]
+foreach inst $held { puts $file [$inst getName] }
+close $file
 
-# The new logic is spread by the placer among the held cells, from where it
-# stands, with the new registers and gates held beside their clocks and each
-# cell that drives a changed register or macro pin held beside that pin.
-set anchored {}
-foreach inst $::created {
-  if {[lsearch -exact $logic $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend anchored $inst
-    continue
-  }
+# Each cell that drives a changed register or macro pin stands beside that
+# pin, and the legaliser finds the new cells their sites.
+foreach inst $logic {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     foreach other [[$iterm getNet] getITerms] {
@@ -371,18 +362,11 @@ foreach inst $::created {
       if {[$other isInputSignal] && ([string match *dfrbpq* [[$peer getMaster] getName]] || [[$peer getMaster] isBlock])} {
         set box [$other getBBox]
         place_at $inst [list [$box xMin] [$box yMin]]
-        $inst setPlacementStatus LOCKED
-        lappend anchored $inst
         break
       }
     }
   }
 }
-global_placement -incremental -density 0.85
-foreach inst $anchored { $inst setPlacementStatus PLACED }
-set file [open $::env(ECO_RESULTS)/eco_held.txt w]
-foreach inst $held { puts $file [$inst getName] }
-close $file
 detailed_placement
 check_placement -verbose
 write_db $::env(ECO_RESULTS)/eco_2_place.odb

@@ -26,7 +26,7 @@ while {[gets $file name] >= 0} {
   lappend held $inst
 }
 close $file
-source_step_tcl POST DETAIL_ROUTE
+source $::env(ECO_ROUTE_REPAIR)
 foreach inst $held {
   $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED

@@ -147,7 +147,25 @@ diff -ru a/rtl/fire_pulse.v b/rtl/fire_pulse.v
 diff -ru a/rtl/fseq.v b/rtl/fseq.v
 --- a/rtl/fseq.v
 +++ b/rtl/fseq.v
-@@ -114,6 +114,9 @@
+@@ -63,6 +63,7 @@
+   wire [31:0] acc_wdata;
+   wire        acc_done;
+   wire [31:0] acc_rdata;
++  wire [15:0] acc_rdata_trip;
+ 
+   reg_port u_reg_port (
+     .reg_clk(reg_clk),
+@@ -80,7 +81,8 @@
+     .acc_addr(acc_addr),
+     .acc_wdata(acc_wdata),
+     .acc_done(acc_done),
+-    .acc_rdata(acc_rdata)
++    .acc_rdata(acc_rdata),
++    .acc_rdata_trip(acc_rdata_trip)
+   );
+ 
+   wire         cmd_init;
+@@ -114,6 +116,9 @@
    wire [15:0]  c_res1;
    wire [31:0]  k1;
    wire [215:0] knots;
@@ -157,7 +175,15 @@ diff -ru a/rtl/fseq.v b/rtl/fseq.v
    wire [3:0]   tab_req;
    wire         tab_we;
    wire [8:0]   tab_addr;
-@@ -146,6 +149,7 @@
+@@ -132,6 +137,7 @@
+     .acc_wdata(acc_wdata),
+     .acc_done(acc_done),
+     .acc_rdata(acc_rdata),
++    .acc_rdata_trip(acc_rdata_trip),
+     .cmd_init(cmd_init),
+     .cmd_bist(cmd_bist),
+     .cmd_refused(cmd_refused),
+@@ -146,6 +152,7 @@
      .sample(sample),
      .sample_exists(sample_valid),
      .residual(residual),
@@ -165,7 +191,7 @@ diff -ru a/rtl/fseq.v b/rtl/fseq.v
      .die_mask(die_mask),
      .stagger(stagger),
      .sensor_zone(sensor_zone),
-@@ -163,6 +167,8 @@
+@@ -163,6 +170,8 @@
      .c_res1(c_res1),
      .k1(k1),
      .knots(knots),
@@ -174,7 +200,7 @@ diff -ru a/rtl/fseq.v b/rtl/fseq.v
      .tab_req(tab_req),
      .tab_we(tab_we),
      .tab_addr(tab_addr),
-@@ -414,6 +420,9 @@
+@@ -414,6 +423,9 @@
          .knots(knots),
          .sensor_zone(sensor_zone[6*j +: 6]),
          .residual(residual[32*j +: 32]),
@@ -225,7 +251,15 @@ diff -ru a/rtl/pulse_width.v b/rtl/pulse_width.v
 diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
 --- a/rtl/reg_file.v
 +++ b/rtl/reg_file.v
-@@ -26,6 +26,7 @@
+@@ -10,6 +10,7 @@
+   input  wire [31:0]  acc_wdata,
+   output wire         acc_done,
+   output reg  [31:0]  acc_rdata,
++  output reg  [15:0]  acc_rdata_trip,
+ 
+   output reg          cmd_init,
+   output reg          cmd_bist,
+@@ -26,6 +27,7 @@
    input  wire [127:0] sample,
    input  wire [7:0]   sample_exists,
    input  wire [127:0] residual,
@@ -233,7 +267,7 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
  
    output reg  [7:0]   die_mask,
    output wire [23:0]  stagger,
-@@ -44,6 +45,8 @@
+@@ -44,6 +46,8 @@
    output reg  [15:0]  c_res1,
    output reg  [31:0]  k1,
    output reg  [215:0] knots,
@@ -242,7 +276,7 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
  
    output wire [3:0]   tab_req,
    output wire         tab_we,
-@@ -63,6 +66,8 @@
+@@ -63,6 +67,8 @@
    localparam [11:0] ADDR_AMBIENT = 12'h007;
    localparam [11:0] ADDR_CURVE_BASE = 12'h008;
    localparam [11:0] ADDR_DROOP = 12'h009;
@@ -251,7 +285,7 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
    localparam [11:0] ADDR_C_SELF0 = 12'h010;
    localparam [11:0] ADDR_C_NBR0 = 12'h011;
    localparam [11:0] ADDR_C_HEAT0 = 12'h012;
-@@ -76,7 +81,8 @@
+@@ -76,7 +82,8 @@
    localparam [11:0] ADDR_BIST_RESULT = 12'h030;
  
    localparam [7:0] LANE_COUNT = LANES;
@@ -261,7 +295,7 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
  
    // decode
    wire       is_table;
-@@ -148,6 +154,14 @@
+@@ -148,6 +155,14 @@
      end
    end
  
@@ -276,7 +310,7 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
    // A stagger of 7 acts as 6, and the register reads back as written.
    genvar die;
    generate
-@@ -191,6 +205,15 @@
+@@ -191,6 +206,15 @@
      end
    end
  
@@ -292,104 +326,80 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
    // underrun count
    // A write clears the count, and underruns of the same edge start the new count.
    reg  [15:0] underrun_count;
-@@ -252,50 +275,64 @@
-   assign status_word = {15'd0, init_pending, underrun_flag, 1'b0, framing_flag, refused_flag,
-                         |bist_result, bist_done_flag, bist_busy, page_active, init_done};
- 
-+  // The release's read multiplexer stays whole, and the trip's registers and
-+  // the release number take three of its addresses over, so that the change
-+  // reuses the multiplexer on the release's layout.
-+  (* keep *) reg [31:0] base_rdata;
-+
-   always @(*) begin
--    acc_rdata = 32'd0;
-+    base_rdata = 32'd0;
-     if (is_table) begin
--      acc_rdata = tab_rdata[32 * pair +: 32];
-+      base_rdata = tab_rdata[32 * pair +: 32];
+@@ -258,7 +282,7 @@
+       acc_rdata = tab_rdata[32 * pair +: 32];
      end else begin
        case (acc_addr)
 -        ADDR_ID: acc_rdata = ID_VALUE;
--        ADDR_STATUS: acc_rdata = status_word;
--        ADDR_UNDERRUN_COUNT: acc_rdata = {16'd0, underrun_count};
--        ADDR_DIE_MASK: acc_rdata = {24'd0, die_mask};
--        ADDR_STAGGER: acc_rdata = {8'd0, stagger_raw};
--        ADDR_SENSOR_ZONE: acc_rdata = {8'd0, sensor_zone};
--        ADDR_AMBIENT: acc_rdata = {8'd0, ambient};
--        ADDR_CURVE_BASE: acc_rdata = {16'd0, curve_base};
--        ADDR_DROOP: acc_rdata = {24'd0, droop};
--        ADDR_C_SELF0: acc_rdata = {16'd0, c_self0};
--        ADDR_C_NBR0: acc_rdata = {16'd0, c_nbr0};
--        ADDR_C_HEAT0: acc_rdata = {16'd0, c_heat0};
--        ADDR_C_RES0: acc_rdata = {16'd0, c_res0};
--        ADDR_K0: acc_rdata = k0;
--        ADDR_C_SELF1: acc_rdata = {16'd0, c_self1};
--        ADDR_C_NBR1: acc_rdata = {16'd0, c_nbr1};
--        ADDR_C_HEAT1: acc_rdata = {16'd0, c_heat1};
--        ADDR_C_RES1: acc_rdata = {16'd0, c_res1};
--        ADDR_K1: acc_rdata = k1;
--        ADDR_BIST_RESULT: acc_rdata = {4'd0, bist_result};
--        12'h020: acc_rdata = knots[31:0];
--        12'h021: acc_rdata = knots[63:32];
--        12'h022: acc_rdata = {24'd0, knots[71:64]};
--        12'h023: acc_rdata = knots[103:72];
--        12'h024: acc_rdata = knots[135:104];
--        12'h025: acc_rdata = {24'd0, knots[143:136]};
--        12'h026: acc_rdata = knots[175:144];
--        12'h027: acc_rdata = knots[207:176];
--        12'h028: acc_rdata = {24'd0, knots[215:208]};
-+        ADDR_ID: base_rdata = BASE_ID_VALUE;
-+        ADDR_STATUS: base_rdata = status_word;
-+        ADDR_UNDERRUN_COUNT: base_rdata = {16'd0, underrun_count};
-+        ADDR_DIE_MASK: base_rdata = {24'd0, die_mask};
-+        ADDR_STAGGER: base_rdata = {8'd0, stagger_raw};
-+        ADDR_SENSOR_ZONE: base_rdata = {8'd0, sensor_zone};
-+        ADDR_AMBIENT: base_rdata = {8'd0, ambient};
-+        ADDR_CURVE_BASE: base_rdata = {16'd0, curve_base};
-+        ADDR_DROOP: base_rdata = {24'd0, droop};
-+        ADDR_C_SELF0: base_rdata = {16'd0, c_self0};
-+        ADDR_C_NBR0: base_rdata = {16'd0, c_nbr0};
-+        ADDR_C_HEAT0: base_rdata = {16'd0, c_heat0};
-+        ADDR_C_RES0: base_rdata = {16'd0, c_res0};
-+        ADDR_K0: base_rdata = k0;
-+        ADDR_C_SELF1: base_rdata = {16'd0, c_self1};
-+        ADDR_C_NBR1: base_rdata = {16'd0, c_nbr1};
-+        ADDR_C_HEAT1: base_rdata = {16'd0, c_heat1};
-+        ADDR_C_RES1: base_rdata = {16'd0, c_res1};
-+        ADDR_K1: base_rdata = k1;
-+        ADDR_BIST_RESULT: base_rdata = {4'd0, bist_result};
-+        12'h020: base_rdata = knots[31:0];
-+        12'h021: base_rdata = knots[63:32];
-+        12'h022: base_rdata = {24'd0, knots[71:64]};
-+        12'h023: base_rdata = knots[103:72];
-+        12'h024: base_rdata = knots[135:104];
-+        12'h025: base_rdata = {24'd0, knots[143:136]};
-+        12'h026: base_rdata = knots[175:144];
-+        12'h027: base_rdata = knots[207:176];
-+        12'h028: base_rdata = {24'd0, knots[215:208]};
-         default: begin
-           if (is_sample) begin
--            acc_rdata = {15'd0, sample_exists[die_index], sample[16 * die_index +: 16]};
-+            base_rdata = {15'd0, sample_exists[die_index], sample[16 * die_index +: 16]};
-           end else if (is_residual) begin
--            acc_rdata = {{16{residual[16 * die_index + 15]}}, residual[16 * die_index +: 16]};
-+            base_rdata = {{16{residual[16 * die_index + 15]}}, residual[16 * die_index +: 16]};
-           end
-         end
-       endcase
++        ADDR_ID: acc_rdata = BASE_ID_VALUE;
+         ADDR_STATUS: acc_rdata = status_word;
+         ADDR_UNDERRUN_COUNT: acc_rdata = {16'd0, underrun_count};
+         ADDR_DIE_MASK: acc_rdata = {24'd0, die_mask};
+@@ -298,4 +322,16 @@
      end
    end
  
++  // The trip's registers and the release number are read through a mask that
++  // the register port applies to the read data after capture, so that the
++  // release's read multiplexer, on a path with little slack, stays as it was.
 +  always @(*) begin
 +    case (acc_addr)
-+      ADDR_ID: acc_rdata = ID_VALUE;
-+      ADDR_TRIP_LIMIT: acc_rdata = {16'd0, trip_limit};
-+      ADDR_TRIP: acc_rdata = {24'd0, trip};
-+      default: acc_rdata = base_rdata;
++      ADDR_ID: acc_rdata_trip = ID_VALUE[15:0] ^ BASE_ID_VALUE[15:0];
++      ADDR_TRIP_LIMIT: acc_rdata_trip = trip_limit;
++      ADDR_TRIP: acc_rdata_trip = {8'd0, trip};
++      default: acc_rdata_trip = 16'd0;
 +    endcase
 +  end
 +
  endmodule
+diff -ru a/rtl/reg_port.v b/rtl/reg_port.v
+--- a/rtl/reg_port.v
++++ b/rtl/reg_port.v
+@@ -16,7 +16,8 @@
+   output reg  [11:0] acc_addr,
+   output reg  [31:0] acc_wdata,
+   input  wire        acc_done,
+-  input  wire [31:0] acc_rdata
++  input  wire [31:0] acc_rdata,
++  input  wire [15:0] acc_rdata_trip
+ );
+ 
+   localparam [1:0] IDLE = 2'd0;
+@@ -40,6 +41,8 @@
+   reg         core_taken;
+   reg         core_done;
+   reg  [31:0] core_rdata;
++  reg  [15:0] core_trip;
++  wire [31:0] core_read = core_rdata ^ {16'd0, core_trip};
+ 
+   // The core reset reaches this side only through a synchroniser, so the
+   // acknowledge and read data change on register clock edges alone. core_up
+@@ -87,7 +90,7 @@
+         PASSED: begin
+           if (core_ack) begin
+             pass <= 1'b0;
+-            reg_rdata <= core_rdata;
++            reg_rdata <= core_read;
+             if (core_up) begin
+               reg_ack <= 1'b1;
+               state <= ACKED;
+@@ -102,7 +105,7 @@
+         end
+         CUT: begin
+           if (core_ack) begin
+-            reg_rdata <= core_rdata;
++            reg_rdata <= core_read;
+           end else if (core_free) begin
+             reg_ack <= 1'b1;
+             state <= ACKED;
+@@ -169,6 +172,7 @@
+   always @(posedge clk) begin
+     if (core_taken && !core_done && acc_done) begin
+       core_rdata <= acc_rdata;
++      core_trip <= acc_rdata_trip;
+     end
+   end
+ 
 diff -ru a/rtl/thermal_lane.v b/rtl/thermal_lane.v
 --- a/rtl/thermal_lane.v
 +++ b/rtl/thermal_lane.v

@@ -271,6 +271,18 @@ class Netlist:
     def clock_keys(self, instance):
         return [("port:" + enable) if source == "port" else source for source, enable in self.clock_path(instance)]
 
+    def next_state(self, instance):
+        # the value after an edge: the data where every gate in the clock's
+        # path is open, else the register's own value; synthesis may move an
+        # enable between a gate and a multiplexer in front of the data pin
+        connections = self.instances[instance][1]
+        enable = MASK
+        for value in self.clock_enable(instance):
+            enable &= value
+        data = self.value(connections["D"])
+        held = self.value(connections["Q"])
+        return (enable & data) | (~enable & held & MASK)
+
     def clock_enable(self, instance):
         return sorted(self.value(enable) for source, enable in self.clock_path(instance) if source != "port")
 
@@ -334,7 +346,7 @@ def main():
         instance = new_flops[register]
         connections = new.instances[instance][1]
         old_connections = layout.instances[layout_flops[register]][1]
-        if new.value(connections["D"]) != layout.value(old_connections["D"]) or connections["D"] in reads_new:
+        if new.next_state(instance) != layout.next_state(layout_flops[register]) or connections["D"] in reads_new:
             changed.append(register)
         elif new.value(connections["RESET_B"]) != layout.value(old_connections["RESET_B"]):
             raise SystemExit("reset of %s changed; the edit list covers data pins only" % register)
