@@ -674,9 +674,10 @@ on the patched RTL. Cases that it found correct are not listed.
        register. The line gate was first put on the fire word, but the ECO
        then had to copy each line's window logic, whose routed paths missed
        setup; the release's line logic is now kept whole and gated at its
-       end, one AND on a path of +0.189 ns. The release's read multiplexer is
-       kept whole, and the new addresses take it over in front of the
-       capture register (run record *Release 1.2*).
+       end, one AND on a path of +0.189 ns. The release's read path is left
+       as it was: the new registers are read through a mask that the
+       register port captures with the read data and applies on its way to
+       ``reg_clk`` (run record *Release 1.2*).
      - setup and hold of ``fire_line``, the bank write data and
        ``core_rdata`` in the ECO's sign-off; ``make check-port-registers``
    * - T4

@@ -21,16 +21,17 @@ RTL change
    * - ``reg_file``
      - TRIP_LIMIT at 0x00A (reset 0xFFFF) and TRIP at 0x00B (sticky, W1C,
        an event at the clearing edge wins); both readable; ID[7:0] = 2. The
-       release's read multiplexer is kept whole (a ``keep`` on its result),
-       and the two registers and the new ID take its addresses over
+       release's read multiplexer stays as it was, and a second, small one
+       gives a 16-bit mask: the ID's change at 0x000, TRIP_LIMIT and TRIP at
+       their addresses, 0 elsewhere
      - new: ``trip_limit[15:0]`` (enabled by its write), ``trip[7:0]``
        (every cycle). Changed: none of the existing registers; the read data
        is combinational here and is captured in the register port
    * - ``reg_port``
-     - none in the source; its read-data capture register takes the wider
-       read multiplexer
-     - changed: ``core_rdata`` bits whose read function changes (the ID's
-       bits 1 and 0, bits 15 to 0 for the two new addresses)
+     - captures the mask with the read data and applies it (exclusive OR)
+       as the read data passes to ``reg_clk``, where the crossing has time
+     - new: ``core_trip[15:0]`` (beside ``core_rdata``, same enable).
+       Changed: ``reg_rdata[15:0]``
    * - ``pulse_width`` (eight)
      - ``trip_event``: in the cycle after a zone is complete, the zone sum
        still holds its total, and its mean is compared there with
@@ -79,10 +80,12 @@ missed setup by up to 1.46 ns once TRIP_LIMIT had crossed the routed block
 from a late leaf gate. The budget acts at synthesis only; the sign-off times
 the path against the period.
 
-The ``keep`` on the read multiplexer and on the line logic makes synthesis
-build the release's logic as it was, so that the ECO finds it in the layout
-and adds a small gate in front of each changed register, rather than a copy
-of the whole cone placed anew (run record *Release 1.2*, rounds 1 to 3).
+The ``keep`` on the line logic makes synthesis build the release's logic as
+it was, so that the ECO finds it in the layout and adds a gate in front of
+each changed register, rather than a copy of the whole cone placed anew. The
+read path of release 1.1 had 0.225 ns of slack at the slow corner, too little
+for any gate after its multiplexer, so the new registers are read through
+the mask after capture (run record *Release 1.2*, rounds 1 to 9).
 
 Clocks, gating and scan
 ^^^^^^^^^^^^^^^^^^^^^^^
