@@ -69,7 +69,7 @@ eco-route: eco-edit
 
 # the last routing violations, by one more detailed route, and fill
 eco-close: eco-route
-	$(call stage,eco-close,$(KEYS)/eco-route eco/close.tcl $(FLOW_CONFIG),$(ECO_RESULTS)/6_1_fill.odb,\
+	$(call stage,eco-close,$(KEYS)/eco-route eco/close.tcl flow/layers.tcl $(FLOW_CONFIG),$(ECO_RESULTS)/6_1_fill.odb,\
 	  $(ECO_ENV) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/close.tcl) RUN_LOG_NAME_STEM=eco_close \
 	  > $(ECO)/close.log 2>&1 || { tail -20 $(ECO)/close.log; false; })
 
