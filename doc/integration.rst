@@ -254,6 +254,64 @@ the corners. None of these extends past the outline, and the block asks for
 no keep-out of its own outside it. The chip's cells and wiring next to the
 block keep the kit's spacing to the pins and TopMetal1 straps at the outline.
 
+Fill
+^^^^
+
+The block's GDS carries no fill on any layer. Its own density, read by the
+kit's density rules on release 1.1's layout (run record *Release 1.1*, DRC
+with the extra and density rules), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - the kit's rules that the block alone misses
+   * - Activ
+     - 31.0%
+     - AFil.g (global, 35% at least)
+   * - GatPoly
+     - 15.1%
+     -
+   * - Metal1
+     - 29.3%
+     - M1.j (global, 35% at least)
+   * - Metal2
+     - 18.4%
+     - M2.j (global), M2Fil.h (33 windows of 800 x 800 um under 25%)
+   * - Metal3
+     - 25.7%
+     - M3.j (global), M3Fil.h (13 windows)
+   * - Metal4
+     - 21.7%
+     - M4.j (global), M4Fil.h (27 windows)
+   * - Metal5
+     - 41.2%
+     -
+   * - TopMetal1
+     - 47.6%
+     -
+   * - TopMetal2
+     - 0%
+     - TM2.c (global, 25% at least)
+
+The chip's fill must therefore reach into the block: Activ and GatPoly fill
+in the free rows, and metal fill on Metal1 to Metal4 until every 800 x 800 um
+window and the whole die meet the kit's density rules, and TopMetal2 fill
+over the block, which holds no TopMetal2 of its own. Fill must keep the kit's
+spacing to every shape of the block and stay out of the SRAM macros and their
+40 um halos, where the block places no cell either. Release 1.2's ECO changed
+cells and wires in a few places only, and its density was not measured
+again.
+
+Timing, power and static drop were signed off without fill. No fill run was
+made, so its effect on timing is not known. Metal fill adds coupling
+capacitance on every signal and clock wire of Metal1 to Metal5, which slows
+setup paths and the clock tree, so the block should be extracted and timed
+again at the chip with the fill in place. The setup slack at the slow corner
+(see *Port timing* and the sign-off's figures) is the margin that the fill
+may use.
+
 Clocks
 ------
 
@@ -638,6 +696,48 @@ started and read through the register port:
 
 A run takes at least 10,240 and fewer than 12,000 ``clk`` cycles (82 to 96 us
 at 8 ns). The mbist mode is timed at 125 MHz.
+
+Thermal trip
+------------
+
+Release 1.2 stops the fire lines of a die whose estimated temperature passes
+a limit, in hardware, within the slot after the step that passed it. The
+registers (interface description, Registers) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - use
+   * - 0x00A
+     - TRIP_LIMIT, RW, reset 0xFFFF
+     - [15:0] the limit on every zone mean, 2^-8 degree C; the reset value
+       never trips
+   * - 0x00B
+     - TRIP, RO and W1C, reset 0
+     - [7:0] one sticky bit for each die; write 1 to clear
+   * - 0x000
+     - ID
+     - [7:0] reads 2 in release 1.2 (1 in release 1.1)
+
+A bring-up that uses the trip is:
+
+#. After INIT, write TRIP_LIMIT between steps, as for a coefficient (a write
+   during a step is compared with the old or the new value, zone by zone).
+#. Poll TRIP; no STATUS bit and no port report it. A set bit means that a
+   step of that die gave a zone mean above the limit. From the next slot on
+   that die's fire lines stay low, while ``fire_data`` and ``fire_addr`` run
+   on and the page goes on to its end; its nodes take no heat, so the
+   estimate cools.
+#. Read the die's temperatures through the widths and residual as usual,
+   and clear the bit by writing 1 to it once the die may fire again. The die
+   fires from the slot after the first slot whose last cycle sees the bit
+   clear, and trips again at its next step if it is still over the limit.
+
+Core reset clears TRIP and sets TRIP_LIMIT to 0xFFFF; INIT and BIST leave
+both as they are. The exact slots and cycles are in the specification
+(Thermal trip).
 
 Power and IR drop
 -----------------

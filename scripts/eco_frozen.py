@@ -3,7 +3,8 @@
 #
 # Writes the sign-off's [frozen] table for the ECO: the cells of the start
 # that the ECO removed and the flops and clock gates that it added are the
-# exceptions to placement and clock tree, each group with its reason.
+# exceptions to placement and clock tree. Filler cells are placed again under
+# the same names and places, so they need no exception.
 import re
 import sys
 
@@ -25,7 +26,6 @@ def main():
     removed = sorted(name for name, master in start.items() if name not in eco and not fill.match(master))
     added_flops = sorted(name for name, master in eco.items() if name not in start and "dfrbpq" in master)
     added_gates = sorted(name for name, master in eco.items() if name not in start and "slgcp" in master)
-    fillers = sorted(set(re.sub(r"\d+$", "*", name) for name, master in start.items() if fill.match(master)))
 
     def strings(names):
         return "".join('  "%s",\n' % name for name in names)
@@ -36,8 +36,6 @@ def main():
         file.write('start = "%s"\n' % start_path)
         file.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
         file.write("except = [\n")
-        file.write("  # filler cells, removed before the edit and placed again after routing\n")
-        file.write(strings(fillers))
         file.write("  # the ECO's new flops, which join the clock tree's leaves\n")
         file.write(strings(added_flops))
         file.write("  # leaf clock gates of the new TRIP_LIMIT register\n")
@@ -47,7 +45,7 @@ def main():
         file.write("]\n")
         file.write('reason = "release 1.2 adds the thermal trip to release 1.1\'s routed layout by an ECO (eco/): '
                    'the new flops join existing clock leaves and scan chains, the old cones of the changed '
-                   'registers and macro pins are removed, and filler cells are placed again"\n')
+                   'registers and macro pins are removed"\n')
     print("frozen: %d removed, %d flops and %d gates added" % (len(removed), len(added_flops), len(added_gates)))
 
 

@@ -1,0 +1,163 @@
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's routed layout with the thermal trip of the
+specification (section Thermal trip) added by an ECO: ``make eco`` applies
+the patches of ``eco/`` to copies of the RTL, the reference model and the
+testbench, synthesizes the patched RTL, and edits a copy of release 1.1's
+final database (``doc/eco.rst``). Release 1.1's sources, constraints and flow
+are unchanged, and ``make final`` still rebuilds its routed DEF.
+
+Review before the first ECO run
+-------------------------------
+
+The specification, the interface rows, the plan and the RTL patch were
+reviewed before any edit of the layout (design review, Release 1.2: thermal
+trip, rows T1 to T7), and the corrected edit list was looked at again before
+the first ECO run (rows U1 to U8), which gave the estimate that bounds the
+ECO's goals in ``signoff/fseq-eco.toml``: at most 2,850 cells added, 900
+removed, 80 resized, 60 moved and 8,500 nets rerouted.
+
+Bench
+-----
+
+The patched bench runs the eleven runs of release 1.1 and one trip run
+(``+test=trip-all``: the four trip runs ``trip``, ``trip-idle``,
+``trip-reset`` and ``trip-limit`` in turn, each from its own power-on reset),
+since the sign-off takes at most twelve runs. Every trip run was seen to fail
+on wrong copies of the patched RTL: the trip set one edge early or one edge
+late, heat not zeroed while silent, a clear beating a trip event, ``>=`` in
+place of ``>``, the line gate removed, and release 1.1's RTL with and without
+its ID changed. ``signoff run signoff/fseq-eco.toml --only
+lock,design,bench,coverage,mutants`` passed on the final patch (below).
+
+ECO rounds
+----------
+
+Each round ran ``make eco`` from the stage that changed, on eight threads.
+Timing is the flow's final report or the repair's own figure at the slow
+corner (setup worst, ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - round
+     - change
+     - result, cause and fix
+   * - 1
+     - edit list of 1,285 cells and 48 flops (the read multiplexer's 16
+       bits copied whole, 682 cells); each new cell at the centre of its
+       pins
+     - global routing left 18,092 tracks of overflow at (2,635, 418) um;
+       detailed routing stood at 22,000 to 27,000 violations after seven
+       minutes and was stopped. The copied cones crowded the centre of the
+       block.
+   * - 2
+     - the new logic spread by the placer with every other cell locked
+     - no overflow; detailed routing converged in 11 minutes; setup -3.65
+       routed, -1.66 after the flow's repair, on ``core_rdata``: the copied
+       read multiplexer's x1 cells drove wires of 1 mm
+   * - 3
+     - repair of setup on the placement's estimates in the edit stage
+     - -0.02 on the estimates, -2.61 routed; stopped
+   * - 4 to 6
+     - ``keep`` on the release's read multiplexer and line logic, so that
+       the ECO reuses them (edit list 480, then 439 cells); inverter pairs
+       of repeater trees taken as copies of a net
+     - 23 routing violations left at (2,641, 418) um, closed by one more
+       detailed route (``eco/close.tcl``); setup -0.73 on ``core_rdata``
+       (two gates after the release's multiplexer, on a path of +0.225),
+       ``trip_event`` (-0.66) and ``zone_waiting`` (-0.46: a new flop's
+       0.19 pF branch on the held zone decode)
+   * - 7
+     - new flops beside the register nearest the pins of their data net;
+       cells that drive a changed pin held beside it
+     - setup -2.29 routed: the comparison of TRIP_LIMIT was a ripple of
+       16 gates
+   * - 8
+     - synthesis budget of 2 ns on the comparison (``eco/synth.sdc``); a
+       second repair on the global routes; the ECO's own repair on extracted
+       wires with more rounds
+     - setup -0.63 (``core_rdata``, ``trip_event``, registers fed by
+       ``acc_wdata``)
+   * - 9, 10
+     - the trip's registers and the release number read through a mask
+       that the register port captures with the read data and applies after
+       capture, so the release's read path stays as it was; no global
+       placement of the new logic; flops take the nearest copy of a repeated
+       net (a lost list of held cells, fixed, made round 9 stop)
+     - 23 violations after the first detailed route, closed by the close
+       stage; setup -0.392 ns on 8 endpoints of one width unit
+       (``g_pair[1].u_width0``: ``zone_waiting`` and five leaf gates' enables),
+       where the new ``trip_check`` flop's branch loads the held zone decode
+       (0.527 against 0.333 pF); ``core_rdata`` and ``trip_event`` met
+   * - 11
+     - a buffer beside the held driver for each new flop whose data comes
+       from a held cell (six taps), in the close stage
+     - two shorts at (2,644, 418) um stayed through four more routes of the
+       nets named; taken back. The layout of round 10 is the one signed off
+
+The signed-off layout is not reached. Round 10's layout (``make eco`` at
+commit ``ed227a9``) is the one described below.
+
+Result of round 10
+------------------
+
+``scripts/eco_cones.py`` changed 64 fire-line registers, 16 bits of
+``reg_rdata`` and 64 bank write-data pins, added 64 flops (TRIP_LIMIT, TRIP,
+eight ``trip_check``, ``trip_event`` and ``silent``, and the 16-bit read
+mask ``core_trip``) and two leaf gates, and copied 651 cells (17 of them
+inverters for complements), taking 324 nets from the layout, each proved by
+z3. The edit removed 140 cells that then drove nothing. The router's DRC
+report is empty after the close stage, and the route check passes::
+
+   pass  routing/drc: 0 router violations
+   pass  timing/setup: worst 0.428 ns at the slow corner
+   pass  timing/hold: worst 0.053 ns at the fast corner
+
+The flow's final report, with the slow corner's extraction rules, reads
+setup -0.392 ns at the slow corner (eight endpoints, -1.535 ns in all) and
+hold +0.044 ns at the fast corner. The equivalence run of the ECO's netlist
+against the patched RTL (``make equivalence-final``) passed::
+
+   Verdict: EQUIVALENT (exit 0) ... clock_gates: as_enables ...
+   equivalence: the netlist equals the RTL
+
+The whole sign-off (``signoff run signoff/fseq-eco.toml -j 8 --record --out
+build/signoff-full``) passed lock, design, size, placement, structure, bench
+(16 items), antenna, grid, crossings (11), equiv (6), macros (11), corners
+and coverage, and failed on:
+
+* slack: setup -0.343 ns at the slow corner in func and mbist on six
+  endpoints of ``g_pair[1].u_width0`` (``zone_waiting`` and leaf gates'
+  enables), where the new ``trip_check`` flop's wire loads the held zone
+  decode; hold -0.457 ns at the slow corner (-0.168 at fast) from
+  ``silent`` to a bank's ``B_DIN[28]``, whose macro hold time is 0.98 ns and
+  whose hold cells of release 1.1 the ECO removed with the old heat path;
+  and two shift-mode hold misses of 19 and 7 ps on new scan joins.
+* parasitics: 272 nets, among them the leaf clock nets that new flops
+  joined (``_001265_``, the gate output of ``silent`` of pair 1, die 1),
+  read as having no or partial parasitics; the DEF holds their wires, and
+  the flow's own extraction found no fault, so the cause is not known.
+* electrical: two clock pins over the fanout limit of eight
+  (``clkbuf_leaf_98_clk`` with 13 sinks, ``clockgate$_775`` with 9), where
+  the new TRIP flops found no leaf with room near their data.
+* frozen: the table listed filler patterns that match no change (fillers
+  come back under their own names); ``scripts/eco_frozen.py`` no longer
+  writes them. Placement and clock tree otherwise pass with the 140
+  removed cells and the 66 new flops and gates excepted.
+
+Open
+----
+
+The sign-off of release 1.2 is open on the items above, and so are the
+project's own checks, views, workloads and release run on the ECO's layout,
+which wait for it. The next round would buffer each new flop's tap on a held
+net beside its driver (round 11 tried it in the close stage and left two
+shorts in the crowded channel at (2,644, 418) um, so it belongs in the edit
+stage, before global routing), repair hold into the banks' write pins with
+the macros' own hold times in view, and take the TRIP flops' leaf nets from
+leaves with room. CI runs the ECO on its own routed layout with the route
+check and the equivalence run; a dry run of it in a fresh clone was not made
+in this session.
