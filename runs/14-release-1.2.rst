@@ -143,6 +143,10 @@ and coverage, and failed on:
 * electrical: two clock pins over the fanout limit of eight
   (``clkbuf_leaf_98_clk`` with 13 sinks, ``clockgate$_775`` with 9), where
   the new TRIP flops found no leaf with room near their data.
+* clocks: clock-pin slew of up to 968 ps at the typical corner on 90 of
+  19,278 pins (limit 150 ps), starting with ``u_reg_port.core_trip[9]``:
+  the leaf nets that new flops joined, the same nets whose parasitics read
+  as partly open.
 * frozen: the table listed filler patterns that match no change (fillers
   come back under their own names); ``scripts/eco_frozen.py`` no longer
   writes them. Placement and clock tree otherwise pass with the 140
