@@ -137,3 +137,14 @@ specification's uncertainty. Area is the cell area without macros.
      - -
      - 0
      - 2.358
+   * - ``14-release-1.2.rst``
+     - ``ed227a9`` (ECO on ``17c1896``'s layout)
+     - release 1.2: the thermal trip's ECO in 11 rounds, to GDS with the
+       router's DRC clean and the ECO's netlist equal to the patched RTL;
+       whole sign-off fails (slack, parasitics, clock slew, fanout)
+     - -0.343
+     - -1.153
+     - -0.168
+     - -
+     - 0
+     - -
