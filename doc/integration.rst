@@ -10,6 +10,13 @@ specification (*Firing sequencer specification*) and the interface
 description (*Firing sequencer interface*). This manual gives what the chip
 needs to place, connect, clock, test and power the block.
 
+Release 1.2 adds a thermal trip (section *Thermal trip*) to release 1.1's
+routed layout by an ECO (``make eco``). Its layout is not yet signed off (run
+record *Release 1.2*), so the figures below are release 1.1's, and the ECO
+keeps release 1.1's outline, pins, feed pins, grid, macros and clock tree:
+it adds 64 flops and 2 leaf clock gates, copies 651 cells and removes 140,
+every other cell staying where it was.
+
 Each table of figures from a run names that run. Layout figures are taken
 from the layout of commit ``17c1896`` (release 1.1) and timing figures from
 the whole sign-off of that layout, described in the run record *Release 1.1*.
