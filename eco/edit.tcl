@@ -17,6 +17,7 @@ global_route -start_incremental
 
 # edit list
 set ::created {}
+set ::listed {}
 set ::touched_names {}
 set ::released {}
 
@@ -42,11 +43,14 @@ proc attach {inst pin name} {
   lappend ::touched_names $name
 }
 
+# Names from the netlist keep their brackets escaped, as the layout's own
+# instances do, so that the DEF and the parasitics name them alike.
 proc new_inst {name master} {
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} { error "no master $master" }
-  set inst [odb::dbInst_create $::block $cell $name]
+  set inst [odb::dbInst_create $::block $cell [string map {[ \\[ ] \\]} $name]]
   lappend ::created $inst
+  dict set ::listed $inst $name
   return $inst
 }
 
@@ -246,7 +250,7 @@ place_cells $::created
 # A new gate stands beside the nearest gate of the same clock, on its clock
 # net and test enable, and its registers beside it.
 dict for {name peers} $::gates {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
   set peer [nearest $inst $peers]
   attach $inst CLK [[[$peer findITerm CLK] getNet] getName]
   attach $inst SCE [[[$peer findITerm SCE] getNet] getName]
@@ -260,7 +264,7 @@ dict for {name peers} $::gates {
 # A new register stands beside the register whose leaf net it joins, and takes
 # that register's reset and the place after it in its chain.
 foreach inst $::flops {
-  set name [$inst getName]
+  set name [dict get $::listed $inst]
   if {[dict exists $::clock_from $name]} {
     set peer [nearest_leaf $inst [dict get $::clock_from $name]]
     attach $inst CLK [[[$peer findITerm CLK] getNet] getName]
