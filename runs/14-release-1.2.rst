@@ -125,9 +125,14 @@ against the patched RTL (``make equivalence-final``) passed::
    equivalence: the netlist equals the RTL
 
 The whole sign-off (``signoff run signoff/fseq-eco.toml -j 8 --record --out
-build/signoff-full``) passed lock, design, size, placement, structure, bench
-(16 items), antenna, grid, crossings (11), equiv (6), macros (11), corners
-and coverage, and failed on:
+build/signoff-full``, stopped after 43 minutes, with gatesim, rtl, mutants,
+goals and record still to come) passed lock, design, size, placement,
+structure, bench (16 items), antenna, grid, crossings (11), equiv (6),
+macros (11), corners, coverage, exceptions, constrained, sdc, LVS (11 items),
+DRC (3 items) and routing (6 items). Power and IR ended in an error, "the
+parasitics do not fit the layout (instance
+g_pair\[0\].u_pair.u_pulse1.silent$_DFFE_PP0P_:CLK not found)", and it
+failed on:
 
 * slack: setup -0.343 ns at the slow corner in func and mbist on six
   endpoints of ``g_pair[1].u_width0`` (``zone_waiting`` and leaf gates'
@@ -138,8 +143,13 @@ and coverage, and failed on:
   and two shift-mode hold misses of 19 and 7 ps on new scan joins.
 * parasitics: 272 nets, among them the leaf clock nets that new flops
   joined (``_001265_``, the gate output of ``silent`` of pair 1, die 1),
-  read as having no or partial parasitics; the DEF holds their wires, and
-  the flow's own extraction found no fault, so the cause is not known.
+  read as having no or partial parasitics. The cause was found after the
+  run: the layout's own instances keep their brackets escaped in their
+  names (``g_pair\[1\]...``), while the ECO created its new ones with plain
+  brackets, so the DEF names them in another form and the sign-off's
+  extraction and IR run could not join their pins. The edit now escapes the
+  brackets (commit ``0135cff``); its layout was not signed off again in this
+  session.
 * electrical: two clock pins over the fanout limit of eight
   (``clkbuf_leaf_98_clk`` with 13 sinks, ``clockgate$_775`` with 9), where
   the new TRIP flops found no leaf with room near their data.
