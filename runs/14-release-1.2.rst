@@ -175,3 +175,25 @@ the macros' own hold times in view, and take the TRIP flops' leaf nets from
 leaves with room. CI runs the ECO on its own routed layout with the route
 check and the equivalence run; a dry run of it in a fresh clone was not made
 in this session.
+
+After the naming fix
+--------------------
+
+``make eco`` at commit ``0135cff`` gave the same edit (734 cells added, 140
+removed, 1,760 nets), the same router result (DRC report empty) and the same
+final report (setup -0.392 ns). ``signoff run signoff/fseq-eco.toml -j 8
+--only parasitics,clocks,electrical,slack,frozen`` on it (``--out
+build/signoff-eco-names``)::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   19 of 28 items passed   (clkbuf_leaf_98_clk 13 sinks, clockgate$_775 9, at most 8)
+   FAIL  slack        55 of 57 items passed   (setup -0.355 ns, func and mbist, six endpoints of g_pair[1].u_width0)
+   FAIL  clocks       21 of 24 items passed   (slew 1,094.7 ps at u_reg_port.core_trip[4]/CLK, 95 of 19,278 pins over 150 ps)
+
+The names were the cause of the parasitics and hold misses; every hold check
+now passes. The clock-pin slew is a fault of its own: the new flops that
+joined leaf nets far from their data (the 16 ``core_trip`` flops among them)
+hang on leaves that their drivers cannot carry, which the fanout check sees
+at the two worst. These, the setup miss on the held zone decode, and the
+project's own checks, views, workloads and release run stay open.
