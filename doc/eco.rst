@@ -93,12 +93,46 @@ Clocks, gating and scan
 Every new flop is a ``clk`` flop. ``trip_event`` hangs below the root gate of
 its pulse-width unit, on a leaf net of that gate's tree; ``silent`` on a leaf
 net below the leaf gate of its die's width registers, which has the same
-enable; ``trip`` on a leaf net of the register file's registers that run
-every cycle; ``trip_limit`` behind a leaf gate with its write enable, as
-synthesis builds it, hung on the register file's clock. Each new flop becomes
-a scan flop with ``scan_en`` as its enable and joins the ``clk`` chain of the
-nearest flop of its clock, after that flop; the chain grows by one flop for
-each that joins it, and no chain ends on a synchroniser's first stage.
+enable; ``trip`` and ``trip_limit`` on leaf nets of the register file's
+registers; ``core_trip`` behind leaf gates with the enable of
+``core_rdata``. Each new flop becomes a scan flop with ``scan_en`` as its
+enable and joins the ``clk`` chain of the nearest flop of its clock, after
+that flop; the chain grows by one flop for each that joins it, and no chain
+ends on a synchroniser's first stage.
+
+The leaf net is chosen once the flop stands on a legal site: among the clock
+nets of the registers clocked alike, the one whose driver is nearest and
+that has room within the kit's fanout limit of eight. Where the nearest such
+driver is a leaf gate more than 100 um away (a leaf gate's output is weak), a
+leaf buffer more than 60 um away (most leaf buffers are of the smallest
+sizes, sized for the wire they had), or no net has room, a copy of the driver
+(the same enable and test enable for a gate; a leaf buffer's copy of at least
+the fourth size) stands beside the flop. Its clock input joins the nearest
+net with room of the buffer tree that feeds the driver's peers, at the level
+of the driver's own input where one lies within 100 um (a leaf net for a
+gate, a net that feeds leaf buffers for a leaf buffer), so that its clock
+arrives as the driver's does; a copy's input takes no copy in turn. The layout of commit
+``0135cff``, which hung each flop on the leaf of a register beside which it
+was first put, and which the legaliser then moved up to 415 um away in the
+crowded centre, had clock-pin slews up to 1,095 ps and two leaves of 13 and 9
+sinks (run record *Release 1.2*).
+
+A join is judged by the worst clock-pin slew of the net at the slow corner,
+on the placement's estimates: it stands where that stays within 0.20 ns, or
+grows by 5 ps at most on a net that was over it before; otherwise the next
+net in reach is tried, and then a copy. An edit that judged by distance alone
+left 37 clock pins over the limit (worst 202.9 ps at the typical corner),
+on leaves of the smallest buffers and gates that took one or more new flops.
+
+A new flop that samples a net of the layout (``trip_check``, from the zone
+decode) does so through a buffer at that net's driver, and so do new cells
+that read a net of the layout with less than 2 ns of setup slack before the
+edit (on the placement's estimates) more than 30 um from its driver: the held
+net grows by one input and a short stub. A buffer that the legaliser moves
+more than 30 um off its driver is taken back. The repair that follows, on the
+placement's estimates, may remove such a buffer as one that serves no timing
+it sees; an edit that kept them all (run record *Release 1.2*, round 18)
+gave a worse layout than the one signed off, so they are left to it.
 
 Method
 ------
@@ -121,15 +155,19 @@ Method
    connections, read by the next stage.
 3. edit (``eco/edit.tcl``): on a copy of release 1.1's routed database,
    removes the filler cells, starts incremental global routing, applies the
-   edit list, hangs each new flop on the leaf net of the nearest routed
-   register clocked alike and puts it beside that register, makes it a scan
-   flop after that register in its chain with its reset, and removes the
-   cells that drive nothing.
+   edit list, puts each new flop beside the nearest routed register clocked
+   alike, makes it a scan flop after that register in its chain with its
+   reset, and removes the cells that drive nothing.
 4. place: with every other cell locked, the placer spreads the new logic
-   from the centre of the pins that it drives and reads, then legalises it.
-5. repair: slew, capacitance and fanout of the new and reloaded nets, with
-   every unchanged cell and net marked untouchable; incremental global
-   routing of every net whose pins changed ends the session.
+   from the centre of the pins that it drives and reads, then legalises it;
+   each new flop and gate then joins its clock net as above, and the copies
+   of leaf drivers take their sites.
+5. repair: slew, capacitance and fanout of the new and reloaded nets, and
+   setup on the placement's estimates, with every unchanged cell and net
+   marked untouchable; incremental global routing of every net whose pins
+   changed ends the session. Setup on the global routes is reported, not
+   repaired: it reads several tenths of a nanosecond worse than on extracted
+   wires, and a repair there added 166 buffers in the crowded centre.
 6. route (``eco/route.tcl``): detailed routing of those nets, the flow's
    repair on extracted wires with every unchanged cell held, filler cells.
 7. final: the flow's final report and GDS, from the edited database, as for

@@ -98,6 +98,90 @@ corner (setup worst, ns).
      - two shorts at (2,644, 418) um stayed through four more routes of the
        nets named; taken back. The layout of round 10 is the one signed off
 
+Rounds 12 to 21 followed the sign-off of round 10's layout (below), in the
+next session; figures are the flow's final report at the slow corner unless
+named otherwise. "Nets rerouted" is the [frozen] check's figure where a
+sign-off run is named; in rounds 12 and 13 it was counted outside the flow,
+by comparing each net's routing in the ECO's DEF with release 1.1's, new nets
+included (on the layout of commit ``0135cff`` that count gave 10,861 where
+the [frozen] check gave 10,978).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - round
+     - change
+     - result, cause and fix
+   * - 12
+     - clock nets chosen once the flops stand on legal sites, the nearest
+       with room; copies of leaf gates (over 100 um) and leaf buffers (over
+       300 um) beside flops that no leaf near them has room for; the
+       ``trip_check`` flops sample the zone decode through a buffer at its
+       driver; no setup repair on the global routes
+     - router DRC 0; setup +0.067, hold +0.075 (fast); but clock slew up to
+       0.974 ns at the slow corner on register-file leaves of the smallest
+       buffers that took six flops 100 to 250 um away. 11,952 nets
+       rerouted (the goal is 8,500)
+   * - 13
+     - the route in two calls: first with every net of the start routed
+       first and giving way last (the router's ``-first_nets``), then with
+       every net free; the repair's routes alike
+     - 7,632 nets rerouted after the route, against 10,128 in one call; but
+       the ECO's nets detoured round the held ones (setup -2.9 ns after the
+       route) and the repair's routes left 260 to 1,400 violations each;
+       stopped and taken back
+   * - 14
+     - leaf-buffer copies beyond 60 um, of at least the fourth size; a
+       copy's clock input on the nearest net with room of the same buffer
+       tree, at its driver's level
+     - setup +0.082, hold +0.073; ``signoff run --only
+       frozen,parasitics,clocks,electrical,slack``: all pass but clocks (37
+       pins over 150 ps at the typical corner, worst 202.9 ps on
+       ``trip_limit[10]``); [frozen]: 1,535 cells added, 11,774 nets
+       rerouted
+   * - 15
+     - each join judged by the net's clock-pin slew on the placement's
+       estimates (at most 0.20 ns at the slow corner), copies' inputs too
+     - setup -0.723 ns on the read path to ``core_rdata``: the read mask's
+       decode loaded two held nets of the address decode (21 and 19 um of
+       wire in release 1.1, 185 and 257 um here)
+   * - 16
+     - a buffer at the driver of every held net read by new cells more
+       than 30 um away (282 buffers)
+     - detailed routing did not converge (500 to 900 violations after 20
+       minutes of new starts); stopped
+   * - 17
+     - such buffers only on held nets with less than 2 ns of slack before
+       the edit (22 nets, and the eight ``trip_check`` taps)
+     - setup +0.076, hold +0.060; ``--only`` run as round 14: all pass but
+       clocks (12 pins over, worst 182.3 ps on a width unit's leaf that
+       took ``trip_check`` and ``trip_event``, estimated 0.192 ns and
+       routed 0.295 ns at the slow corner); [frozen]: 2,251 cells added,
+       13,117 nets rerouted
+   * - 18
+     - joins judged at 0.14 ns (the routed slew came out about 1.5 times
+       the estimate)
+     - setup -0.701 ns on the same read path: the repair on the placement's
+       estimates had removed the new buffers, among them the two of the
+       address decode, whose nets were routed again at 169 and 240 um
+   * - 19
+     - the repairs keep those buffers (dont_touch until after the route's
+       repair)
+     - setup -0.403 ns on the read path to ``core_rdata``, whose held nets
+       were now as in release 1.1: two copies' clock inputs, 78 and 185 um
+       along a leaf net that feeds the address registers' gate, delayed
+       their clock by 0.18 ns
+   * - 20
+     - a join must also leave the clock arrival at the net's other sinks
+       within 15 ps of where it was before the edit
+     - 53 copies; detailed routing did not converge (500 to 800 violations
+       after 13 minutes of new starts); stopped
+   * - 21
+     - round 17's edit again (the code of rounds 18 to 20 taken back), for
+       the whole sign-off in the time left
+     - ROUND21
+
 The signed-off layout is not reached. Round 10's layout (``make eco`` at
 commit ``ed227a9``) is the one described below.
 

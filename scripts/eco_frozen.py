@@ -2,8 +2,8 @@
 # usage: scripts/eco_frozen.py START_DEF ECO_DEF OUTPUT
 #
 # Writes the sign-off's [frozen] table for the ECO: the cells of the start
-# that the ECO removed and the flops and clock gates that it added are the
-# exceptions to placement and clock tree. Filler cells are placed again under
+# that the ECO removed and the flops, clock gates and leaf buffers that it
+# added are the exceptions to placement and clock tree. Filler cells are placed again under
 # the same names and places, so they need no exception.
 import re
 import sys
@@ -26,6 +26,8 @@ def main():
     removed = sorted(name for name, master in start.items() if name not in eco and not fill.match(master))
     added_flops = sorted(name for name, master in eco.items() if name not in start and "dfrbpq" in master)
     added_gates = sorted(name for name, master in eco.items() if name not in start and "slgcp" in master)
+    added_leaves = sorted(name for name, master in eco.items()
+                          if name not in start and name.startswith("eco_clock_copy_") and "slgcp" not in master)
 
     def strings(names):
         return "".join('  "%s",\n' % name for name in names)
@@ -38,15 +40,20 @@ def main():
         file.write("except = [\n")
         file.write("  # the ECO's new flops, which join the clock tree's leaves\n")
         file.write(strings(added_flops))
-        file.write("  # leaf clock gates of the new TRIP_LIMIT register\n")
+        file.write("  # leaf clock gates: those of the new registers, and copies of existing gates\n")
+        file.write("  # beside new registers that their gate's leaf has no room for or lies far from\n")
         file.write(strings(added_gates))
+        file.write("  # copies of leaf buffers beside new registers that no leaf near them has room for\n")
+        file.write(strings(added_leaves))
         file.write("  # cells of the changed registers' old cones, which drive nothing after the edit\n")
         file.write(strings(removed))
         file.write("]\n")
         file.write('reason = "release 1.2 adds the thermal trip to release 1.1\'s routed layout by an ECO (eco/): '
-                   'the new flops join existing clock leaves and scan chains, the old cones of the changed '
-                   'registers and macro pins are removed"\n')
-    print("frozen: %d removed, %d flops and %d gates added" % (len(removed), len(added_flops), len(added_gates)))
+                   'the new flops join existing clock leaves, or copies of leaf gates and buffers where the leaves '
+                   'near them are full, and scan chains; the old cones of the changed registers and macro pins '
+                   'are removed"\n')
+    print("frozen: %d removed, %d flops, %d gates and %d leaf buffers added"
+          % (len(removed), len(added_flops), len(added_gates), len(added_leaves)))
 
 
 if __name__ == "__main__":
