@@ -102,6 +102,7 @@ ifeq ($(LAYOUT_VARIANT),eco)
 LAYOUT_DONE = eco
 DESIGN_RTL = $(ECO_RTL)
 DESIGN_SYNTH = $(ECO)/synth
+CHECKS_SYNTH = $(ECO)/synth/synth.v
 BENCH_DIR = $(ECO_SOURCES)
 LAYOUT_CHECKS = check-eco-frozen
 else

@@ -8,6 +8,9 @@ CHECKS = build/checks
 BUILD ?= build/pnr
 CHECKS_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/$(LAYOUT_VARIANT)
 CHECKS_NETLIST = $(CHECKS_LAYOUT)/6_final.v
+# the synthesized netlist of the layout's design: the flow's own copy for the
+# release, the patched synthesis for the ECO (set by the Makefile)
+CHECKS_SYNTH ?= $(CHECKS_LAYOUT)/1_2_yosys.v
 BENCH_DIR ?= .
 CHECKS_SIM = NETLIST_SIM=$(TOOLS_DIR)/netlist_sim.sh BENCH_DIR=$(BENCH_DIR)
 
@@ -106,7 +109,7 @@ CHECK_OUTLINE = OUTLINE_SIZING=63 OUTLINE_ASPECT=4 OUTLINE_UTILISATION="62.5 75"
 
 check-outline:
 	@mkdir -p $(CHECKS)
-	LAYOUT_DEF=$(CHECKS_LAYOUT)/6_final.def SYNTH_NETLIST=$(CHECKS_LAYOUT)/1_2_yosys.v $(CHECK_OUTLINE) > $(CHECKS)/outline.log 2>&1 \
+	LAYOUT_DEF=$(CHECKS_LAYOUT)/6_final.def SYNTH_NETLIST=$(CHECKS_SYNTH) $(CHECK_OUTLINE) > $(CHECKS)/outline.log 2>&1 \
 	  || { grep "^FAIL\|^Error" $(CHECKS)/outline.log; false; }
 	@grep "^pass\|^      " $(CHECKS)/outline.log
 
