@@ -123,6 +123,10 @@ grows by 5 ps at most on a net that was over it before; otherwise the next
 net in reach is tried, and then a copy. An edit that judged by distance alone
 left 37 clock pins over the limit (worst 202.9 ps at the typical corner),
 on leaves of the smallest buffers and gates that took one or more new flops.
+The bound is loose: routed, the slew came out about 1.5 times the estimate,
+and 12 pins of two nets stay over the limit (worst 182.3 ps); tighter bounds
+cost setup on the register file's read path (run record *Release 1.2*,
+rounds 18 to 20).
 
 A new flop that samples a net of the layout (``trip_check``, from the zone
 decode) does so through a buffer at that net's driver, and so do new cells
@@ -206,3 +210,9 @@ its range (design review, Release 1.2: thermal trip).
    * - nets rerouted
      - 5,000
      - 3,500 to 8,500
+
+The layout of commit ``70d4dc2`` added 2,251 cells, removed 140, resized and
+moved none, and rerouted 13,117 nets, over the goal: the estimate counted
+the ECO's own nets, not the nets of the start that the router moves to make
+room for them in the crowded centre (run record *Release 1.2*, Result of
+round 21).

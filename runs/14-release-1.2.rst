@@ -180,10 +180,12 @@ the [frozen] check gave 10,978).
    * - 21
      - round 17's edit again (the code of rounds 18 to 20 taken back), for
        the whole sign-off in the time left
-     - ROUND21
+     - setup +0.076, hold +0.060 in the flow's final report, as round 17;
+       the whole sign-off below
 
 The signed-off layout is not reached. Round 10's layout (``make eco`` at
-commit ``ed227a9``) is the one described below.
+commit ``ed227a9``) is the one described next; round 21's, at the end of this
+record.
 
 Result of round 10
 ------------------
@@ -281,3 +283,133 @@ joined leaf nets far from their data (the 16 ``core_trip`` flops among them)
 hang on leaves that their drivers cannot carry, which the fanout check sees
 at the two worst. These, the setup miss on the held zone decode, and the
 project's own checks, views, workloads and release run stay open.
+
+Result of round 21
+------------------
+
+``make eco`` at commit ``70d4dc2`` (eight threads, 10.5 minutes from the edit
+on): 742 cells from the edit list, 26 copies of leaf gates and buffers, 30
+buffers at held drivers of which the repair on the placement's estimates kept
+8 (seven ``trip_check`` taps and one more), 140 cells removed; the router's
+DRC report is empty; the flow's final report reads setup +0.076 ns at the
+slow corner and hold +0.060 ns at the fast corner. The layout:
+
+.. image:: 14-release-1.2-layout.png
+   :alt: routed layout of release 1.2, the same outline and macros as release 1.1
+
+``make signoff`` on it (``signoff run signoff/fseq-eco.toml -j 8 --record``,
+47 minutes, then the project's own checks)::
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 140 changes
+           note: clock_tree: frozen.except allows 92 changes
+   PASS  slack        57 of 57 items passed
+   FAIL  clocks       21 of 24 items passed
+           fail slew/func/typ_1p20V_25C: 182.28 ps (at most 150), g_pair[1].u_pair.u_width1.trip_event$_DFF_PP0_/CLK; 12 of 19278 pins over
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 95 (control): ... pulse_width.v:196: g_pair[2].u_pair.u_width1.curve_valid stuck at 1
+   FAIL  goals        6 of 7 items passed
+           fail nets_rerouted: 13117 (at most 8500)
+   SIGNOFF FAIL fseq-eco (not signed off): 28 passed; failed: clocks, goals; not applicable: rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, structure, placement, bench
+(16), grid, antenna, crossings (11), equiv (6), macros (11), parasitics,
+electrical (28), corners, coverage, exceptions, constrained, sdc, LVS (11),
+DRC (3) and routing (6). ``runs/signoff.csv`` gains the run's 16 figures
+under ``fseq-eco``.
+
+The 12 clock pins are those of two nets: the leaf of ``g_pair[1].u_width1``
+that took ``trip_check`` and ``trip_event`` (7 pins, 0.295 ns at the slow
+corner, where the edit's estimate read 0.192 ns), and the output of
+``clockgate$_807`` in the sensor input (6 pins), whose leaf took the clock
+input of a leaf buffer's copy. The bound of the joins is too loose for the
+routed wires (rounds 17 and 18), and a tighter one has so far cost the read
+path's setup (rounds 18 to 20).
+
+Nets rerouted exceed the review's bound of 8,500 (goal of
+``signoff/fseq-eco.toml``) by half: the estimate counted the ECO's own nets,
+but the router, making room for them in the crowded centre of the block
+(where release 1.1's global routes already asked for up to 141% of what
+detailed routing can fill), moved the wires of 10,749 nets of the start
+(counted outside the flow by comparing the two DEFs that the [frozen] check
+wrote; with the 2,251 new nets it gives 13,000, against the check's 13,117). A route in
+which the start's nets give way last moved a third fewer (round 13) but cost
+2.9 ns of setup. The goal is left as the review set it.
+
+The project's own checks on this layout (steps of ``make signoff``):
+
+* pass: ``check-route`` (router DRC 0, setup +0.449 / hold +0.074 on its
+  own extraction), ``equivalence-final`` (the ECO's netlist against the
+  patched RTL: EQUIVALENT), the floorplan and feed-point checks,
+  ``check-eco-frozen``, ``check-scan`` (all 19,278 flops on the 32 chains,
+  896 shifts, 0 mismatches, scan-enable timing clean), ``check-unknown``,
+  ``check-gating`` (98.7% of flops behind clock gates), ``check-topmetal2``,
+  and each check's bad input.
+* ``check-outline`` stopped on a missing file, since it read the
+  synthesized netlist from the flow's results, which the ECO does not write;
+  it now reads the patched synthesis (``CHECKS_SYNTH``) and, run alone on
+  the same layout, passes (synthesized area 63.4% of the core, 72.3%
+  placed). ``make signoff`` reported 18 steps passed and 4 failed
+  (``signoff-full``, ``check-outline``, ``check-power``,
+  ``check-port-registers``), 55 minutes in all.
+* fail: ``check-power``: the ratios read 11.7% (idle) and 54.3% (half-bar)
+  of full load, but only 93.2% of the pins take their activity from the
+  netlist's run (at least 95%), so the ratios are not signed off.
+* fail: ``check-port-registers``: the fire interface's 1,120 registers lie
+  up to 0.403 ns off their mean clock arrival at the slow corner (at most
+  0.300; release 1.1: within it), while the sign-off's own port-skew check
+  passes.
+
+Before and after
+^^^^^^^^^^^^^^^^
+
+Release 1.1 from its whole sign-off (run record *Release 1.1*), release 1.2
+from the run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - cells added, removed, resized, moved
+     - (start)
+     - 2,251, 140, 0, 0
+   * - nets rerouted
+     - (start)
+     - 13,117 (goal 8,500: missed)
+   * - setup, slow corner, func and mbist
+     - +0.188 ns
+     - +0.140 ns
+   * - hold, every mode
+     - +0.070 ns
+     - +0.061 ns
+   * - power at full load, typical corner (clock)
+     - 150.75 mW (32.96)
+     - 152.51 mW (33.30)
+   * - static drop, VDD and VSS
+     - 0.479%, 0.575%
+     - 0.483%, 0.579%
+   * - clock-pin slew, typical (limit 150 ps)
+     - 141.7 ps
+     - 182.3 ps (12 pins over)
+
+Setup moves the wrong way by 48 ps: the worst endpoint is now
+``g_pair[1].u_width0.zone_waiting[0]`` (from ``stream_valid``), on the zone
+decode that this unit's new ``trip_check`` samples through a buffer at the
+held driver; the share of the buffer's input, of the rerouted net and of the
+clock copies in the loss was not taken apart. Power grows by 1.76 mW (the
+clock by 0.34 mW) with the ECO's 2,251 cells and 64 flops; the drop follows
+the power. The clock-pin slew
+is the failed check above. Idle and half-bar power are not given, since the
+project's power check did not pass (above); ``make workloads``, the views
+and the release run were not made on this layout.
+
+CI's part of the ECO was run in a fresh clone of commit ``70d4dc2`` with
+release 1.1's routed stages copied in (``make eco-ci ECO_FROM=route`` on four
+threads): 16.5 minutes; the route check passes (router DRC 0, setup +0.449,
+hold +0.074) and the equivalence run is EQUIVALENT.

@@ -148,3 +148,15 @@ specification's uncertainty. Area is the cell area without macros.
      - -
      - 0
      - -
+   * - ``14-release-1.2.rst``
+     - ``70d4dc2`` (ECO on ``17c1896``'s layout, round 21)
+     - release 1.2: rounds 12 to 21 of the ECO; whole sign-off fails on
+       clock-pin slew (12 pins) and the nets-rerouted goal (13,117 of
+       8,500), 28 checks pass; own checks: power activity and fire port
+       registers fail
+     - +0.140
+     - 0
+     - +0.061
+     - -
+     - 0
+     - 2.385
