@@ -358,7 +358,11 @@ The project's own checks on this layout (steps of ``make signoff``):
   ``check-port-registers``), 55 minutes in all.
 * fail: ``check-power``: the ratios read 11.7% (idle) and 54.3% (half-bar)
   of full load, but only 93.2% of the pins take their activity from the
-  netlist's run (at least 95%), so the ratios are not signed off.
+  netlist's run (at least 95%), so the ratios are not signed off. Of the
+  33,028 pins without activity (full-load run, read again with the
+  unannotated pins listed), 2,004 are on the edit's cells and 16,225 on
+  release 1.1's own repair buffers, so the new instances' names are not the
+  whole cause; it was not found in this session.
 * fail: ``check-port-registers``: the fire interface's 1,120 registers lie
   up to 0.403 ns off their mean clock arrival at the slow corner (at most
   0.300; release 1.1: within it), while the sign-off's own port-skew check
