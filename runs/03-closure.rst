@@ -67,12 +67,10 @@ Results
      - about 9 min to routing
      - 6 min 58 s to GDS
 
-The repair kept its first round and stopped:
-
-::
-
-   [INFO RCX-0910] Routed: setup slack -0.547, total -4.912, hold slack -0.021, pins at or over limits 4.
-   [INFO RCX-0911] Round 1 kept: setup slack 0.106, total 0.000, hold slack 0.069, pins at or over limits 0.
+The repair kept its first round and stopped. Routed, before the repair, its
+log read setup -0.547 ns (total -4.912 ns), hold -0.021 ns and 4 pins at or
+over their limits; after the first round, setup +0.106 ns, hold +0.069 ns and
+no pin over a limit.
 
 It resized 19 cells for setup, and 175 cells and 2,783 hold buffers for hold,
 although only 51 ends missed the hold margin. The 2,170 nets that changed were

@@ -125,7 +125,7 @@ the [frozen] check gave 10,978).
        rerouted (the goal is 8,500)
    * - 13
      - the route in two calls: first with every net of the start routed
-       first and giving way last (the router's ``-first_nets``), then with
+       first and giving way last (an option of the router), then with
        every net free; the repair's routes alike
      - 7,632 nets rerouted after the route, against 10,128 in one call; but
        the ECO's nets detoured round the held ones (setup -2.9 ns after the
