@@ -13,7 +13,6 @@ ECO_SOURCES = $(ECO)/src
 ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(RTL))
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/eco
-ECO_REPORTS = $(BUILD)/reports/ihp-sg13g2/$(TOP)/eco
 
 # The release starts from release 1.1's final database; CI, which routes but
 # does not finish the layout, starts from the routed one.
@@ -62,38 +61,15 @@ eco-edit: eco-cones
 	  mkdir -p $(ECO_RESULTS) && $(ECO_ENV) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/edit.tcl) RUN_LOG_NAME_STEM=eco_edit \
 	  > $(ECO)/edit.log 2>&1 || { tail -20 $(ECO)/edit.log; false; })
 
-# detailed routing of the ECO's nets with every other wire held (scratch
-# sessions read from the DEF, their wiring spliced back), repair of the ECO's
-# cells on extracted wires, and the held route of what the repair changed
-ECO_RUN = $(ECO_ENV) ECO_PIN_HALO=1.2 $(ECO_FLOW) run
-# held route of $(1) into $(2), violations in $(3), log $(4)
-define eco_held_route
-ECO_DEF=$(abspath $(1)) ECO_ROUTED_DEF=$(abspath $(2)) ECO_DRC=$(abspath $(3)) \
-  $(ECO_RUN) RUN_SCRIPT=$(abspath eco/held_route.tcl) RUN_LOG_NAME_STEM=$(4) >> $(ECO)/route.log 2>&1
-endef
-
+# detailed routing and repair on extracted wires
 eco-route: eco-edit
-	$(call stage,eco-route,$(KEYS)/eco-edit eco/def_write.tcl eco/held_route.tcl eco/repair.tcl eco/def_load.tcl \
-	  scripts/def_splice.py $(TOOLS_DIR)/eco.mk $(FLOW_CONFIG),$(ECO_RESULTS)/eco_5_repair.odb,\
-	  mkdir -p $(ECO_REPORTS) && \
-	  ECO_ODB=$(abspath $(ECO_RESULTS)/eco_3_grt.odb) ECO_DEF=$(abspath $(ECO_RESULTS)/eco_3_grt.def) \
-	  $(ECO_RUN) RUN_SCRIPT=$(abspath eco/def_write.tcl) RUN_LOG_NAME_STEM=eco_def > $(ECO)/route.log 2>&1 && \
-	  $(call eco_held_route,$(ECO_RESULTS)/eco_3_grt.def,$(ECO_RESULTS)/eco_4_nets.def,$(ECO_REPORTS)/eco_4_route_drc.rpt,eco_route) && \
-	  python3 scripts/def_splice.py $(ECO_RESULTS)/eco_3_grt.def $(ECO_RESULTS)/eco_4_nets.def \
-	    $(ECO_RESULTS)/eco_4_route.def >> $(ECO)/route.log 2>&1 && \
-	  ECO_DEF=$(abspath $(ECO_RESULTS)/eco_4_route.def) ECO_ODB=$(abspath $(ECO_RESULTS)/eco_4_route.odb) \
-	  ECO_REPAIRED_DEF=$(abspath $(ECO_RESULTS)/eco_5_open.def) \
-	  $(ECO_RUN) RUN_SCRIPT=$(abspath eco/repair.tcl) RUN_LOG_NAME_STEM=eco_repair >> $(ECO)/route.log 2>&1 && \
-	  $(call eco_held_route,$(ECO_RESULTS)/eco_5_open.def,$(ECO_RESULTS)/eco_5_nets.def,$(ECO_REPORTS)/5_route_drc.rpt,eco_route_repair) && \
-	  python3 scripts/def_splice.py $(ECO_RESULTS)/eco_5_open.def $(ECO_RESULTS)/eco_5_nets.def \
-	    $(ECO_RESULTS)/eco_5_repair.def >> $(ECO)/route.log 2>&1 && \
-	  ECO_DEF=$(abspath $(ECO_RESULTS)/eco_5_repair.def) ECO_ODB=$(abspath $(ECO_RESULTS)/eco_5_repair.odb) \
-	  $(ECO_RUN) RUN_SCRIPT=$(abspath eco/def_load.tcl) RUN_LOG_NAME_STEM=eco_load >> $(ECO)/route.log 2>&1 \
-	  || { tail -20 $(ECO)/route.log; false; })
+	$(call stage,eco-route,$(KEYS)/eco-edit eco/route.tcl $(TOOLS_DIR)/eco_route_repair.tcl $(TOOLS_DIR)/eco.mk $(FLOW_CONFIG),$(ECO_RESULTS)/eco_5_repair.odb,\
+	  $(ECO_ENV) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_route \
+	  > $(ECO)/route.log 2>&1 || { tail -20 $(ECO)/route.log; false; })
 
-# fill, on the held route's result
+# the last routing violations, by one more detailed route, and fill
 eco-close: eco-route
-	$(call stage,eco-close,$(KEYS)/eco-route eco/close.tcl $(FLOW_CONFIG),$(ECO_RESULTS)/6_1_fill.odb,\
+	$(call stage,eco-close,$(KEYS)/eco-route eco/close.tcl flow/layers.tcl $(FLOW_CONFIG),$(ECO_RESULTS)/6_1_fill.odb,\
 	  $(ECO_ENV) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/close.tcl) RUN_LOG_NAME_STEM=eco_close \
 	  > $(ECO)/close.log 2>&1 || { tail -20 $(ECO)/close.log; false; })
 
