@@ -5,7 +5,3 @@ export ECO_REPAIR_ARGS = -skip_cell_moves -skip_placing_again -max_passes 5
 
 # the ECO's repair on extracted wires after detailed routing
 export ECO_ROUTE_REPAIR = $(abspath $(TOOLS_DIR)/eco_route_repair.tcl)
-
-# options of laypnr's repair_timing -hold for the ECO's repair before the
-# held route's second pass (trial of run record Release 1.2, round 23)
-export ECO_HOLD_ARGS = -skip_cell_moves -skip_placing_again
