@@ -205,10 +205,14 @@ check-feed-points:
 	@diff signoff/fseq.sources.toml $(BUILD)/fseq.sources.toml \
 	  || { echo "signoff/fseq.sources.toml differs from the layout's pins: run make feed-points"; false; }
 
+# The ECO's variables come first: the checks' rules name the patched bench
+# (BENCH_DIR) among their inputs, which make expands as it reads them. Read
+# after them, the power check's activity rule named files under / and was
+# never run, so that its check read activity from an older netlist.
+include eco/eco.mk
 # the project's own checks of the final layout
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/bench.mk
 include scripts/workloads.mk
 include scripts/clock.mk
-include eco/eco.mk
