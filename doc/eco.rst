@@ -123,10 +123,11 @@ grows by 5 ps at most on a net that was over it before; otherwise the next
 net in reach is tried, and then a copy. An edit that judged by distance alone
 left 37 clock pins over the limit (worst 202.9 ps at the typical corner),
 on leaves of the smallest buffers and gates that took one or more new flops.
-The bound is loose: routed, the slew came out about 1.5 times the estimate,
-and 12 pins of two nets stay over the limit (worst 182.3 ps); tighter bounds
-cost setup on the register file's read path (run record *Release 1.2*,
-rounds 18 to 20).
+The bound is loose: routed, 12 pins of two nets stayed over the limit (worst
+182.3 ps; run record *Release 1.2*, round 21). Tighter bounds, and a bound
+that also reads the sinks of the gates that a net drives, cost setup on the
+register file's read and write paths (rounds 18 to 20, 24 and 25), so the
+nets over the limit are mended after routing (stage 7 below).
 
 A new flop that samples a net of the layout (``trip_check``, from the zone
 decode) does so through a buffer at that net's driver, and so do new cells
@@ -173,8 +174,18 @@ Method
    repaired: it reads several tenths of a nanosecond worse than on extracted
    wires, and a repair there added 166 buffers in the crowded centre.
 6. route (``eco/route.tcl``): detailed routing of those nets, the flow's
-   repair on extracted wires with every unchanged cell held, filler cells.
-7. final: the flow's final report and GDS, from the edited database, as for
+   repair on extracted wires with every unchanged cell held.
+7. clock (``eco/clock_fix.tcl``): on extracted wires at the slow corner, each
+   clock net with a register pin over 0.240 ns (about 150 ps at the typical
+   corner, the limit) is mended: new registers on it move to a copy of its
+   driver beside them, whose input joins the driver's own input net; where
+   it has none, a copy's clock input on the input net of its driver moves one
+   level up. Only the changed clock nets are routed again. A tighter bound in
+   the edit's joins moved many joins and copies at once and cost setup on the
+   register file's paths (run record *Release 1.2*, rounds 24 and 25).
+8. close (``eco/close.tcl``): a last detailed route where violations stay,
+   and filler cells.
+9. final: the flow's final report and GDS, from the edited database, as for
    the release.
 
 Equivalence of the ECO's netlist with the patched RTL is proved as for the

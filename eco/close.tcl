@@ -1,10 +1,10 @@
 # the last timing and routing violations, and fill
-# The repair on extracted wires routes its own changes again and may leave a
-# few violations in crowded channels; one more detailed route from the
-# repaired database mends them and writes the report that the route check reads.
+# The repair on extracted wires and the clock fix route their own changes
+# again and may leave a few violations in crowded channels; one more detailed
+# route mends them and writes the report that the route check reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_RESULTS)/eco_5_repair.odb
+read_db $::env(ECO_RESULTS)/eco_6_clock.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -30,7 +30,7 @@ ECO_LIBERTY = $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_ENV = ECO_START=$(abspath $(ECO_START)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
   ECO_EDITS=$(abspath $(ECO)/cones/edits.tcl)
 
-.PHONY: eco eco-sources eco-synth eco-cones eco-edit eco-route eco-close eco-final eco-frozen check-eco-frozen
+.PHONY: eco eco-sources eco-synth eco-cones eco-edit eco-route eco-clock eco-close eco-final eco-frozen check-eco-frozen
 
 eco: eco-final
 
@@ -67,9 +67,15 @@ eco-route: eco-edit
 	  $(ECO_ENV) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_route \
 	  > $(ECO)/route.log 2>&1 || { tail -20 $(ECO)/route.log; false; })
 
+# clock nets over the slew bound after routing, mended one by one
+eco-clock: eco-route
+	$(call stage,eco-clock,$(KEYS)/eco-route eco/clock_fix.tcl flow/layers.tcl $(FLOW_CONFIG),$(ECO_RESULTS)/eco_6_clock.odb,\
+	  $(ECO_ENV) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/clock_fix.tcl) RUN_LOG_NAME_STEM=eco_clock \
+	  > $(ECO)/clock.log 2>&1 || { tail -20 $(ECO)/clock.log; false; })
+
 # the last routing violations, by one more detailed route, and fill
-eco-close: eco-route
-	$(call stage,eco-close,$(KEYS)/eco-route eco/close.tcl flow/layers.tcl $(FLOW_CONFIG),$(ECO_RESULTS)/6_1_fill.odb,\
+eco-close: eco-clock
+	$(call stage,eco-close,$(KEYS)/eco-clock eco/close.tcl flow/layers.tcl $(FLOW_CONFIG),$(ECO_RESULTS)/6_1_fill.odb,\
 	  $(ECO_ENV) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/close.tcl) RUN_LOG_NAME_STEM=eco_close \
 	  > $(ECO)/close.log 2>&1 || { tail -20 $(ECO)/close.log; false; })
 
