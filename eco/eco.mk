@@ -30,7 +30,7 @@ ECO_LIBERTY = $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_ENV = ECO_START=$(abspath $(ECO_START)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
   ECO_EDITS=$(abspath $(ECO)/cones/edits.tcl)
 
-.PHONY: eco eco-sources eco-synth eco-cones eco-edit eco-route eco-clock eco-close eco-final eco-frozen check-eco-frozen
+.PHONY: eco eco-sources eco-synth eco-cones eco-edit eco-route eco-clock eco-close eco-final eco-picture eco-frozen check-eco-frozen
 
 eco: eco-final
 
@@ -87,6 +87,12 @@ eco-final: eco-close
 	  $(ECO_FLOW) do-6_report > $(ECO)/final.log 2>&1 && $(ECO_FLOW) do-gds >> $(ECO)/final.log 2>&1 && \
 	  klayout -b -rd source=$(ECO_RESULTS)/6_1_merged.gds -rd target=$(ECO_RESULTS)/6_final.gds -r flow/gds_pins.py \
 	  > $(ECO)/gds_pins.log 2>&1)
+
+# the picture of the ECO's layout in its run record
+eco-picture: eco-final
+	$(call stage,eco-picture,$(KEYS)/eco-final flow/picture.tcl,runs/14-release-1.2-layout.png,\
+	  LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PICTURE=runs/14-release-1.2-layout.png QT_QPA_PLATFORM=offscreen \
+	  timeout 900 openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO)/picture.log 2>&1)
 
 # the sign-off's [frozen] table, from the start and the ECO's DEF
 ECO_FROZEN = python3 scripts/eco_frozen.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
