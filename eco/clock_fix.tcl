@@ -182,10 +182,15 @@ for {set call 0} {$call < 4 && [file size $report] > 0} {incr call} {
   global_route -end_incremental
   detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
 }
-if {[file size $report] > 0} { error "clock fix: the route leaves violations (see $report)" }
-
-extract_slow
-set over [over_bound]
-dict for {name slew} $over { puts "clock fix: after, $name [format %.3f $slew] ns" }
-puts "clock fix: after, [dict size $over] clock nets with a pin over $bound ns at the slow corner"
+# Violations that stay go on to the close stage, whose route check fails
+# on them; the slews are read again only on a clean route, since extraction
+# refuses shorts.
+if {[file size $report] > 0} {
+  puts "clock fix: violations stay (see $report); the close stage routes them again"
+} else {
+  extract_slow
+  set over [over_bound]
+  dict for {name slew} $over { puts "clock fix: after, $name [format %.3f $slew] ns" }
+  puts "clock fix: after, [dict size $over] clock nets with a pin over $bound ns at the slow corner"
+}
 write_db $::env(ECO_RESULTS)/eco_6_clock.odb
