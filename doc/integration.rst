@@ -11,11 +11,20 @@ description (*Firing sequencer interface*). This manual gives what the chip
 needs to place, connect, clock, test and power the block.
 
 Release 1.2 adds a thermal trip (section *Thermal trip*) to release 1.1's
-routed layout by an ECO (``make eco``). Its layout is not yet signed off (run
-record *Release 1.2*), so the figures below are release 1.1's, and the ECO
-keeps release 1.1's outline, pins, feed pins, grid, macros and clock tree:
-it adds 64 flops and 2 leaf clock gates, copies 651 cells and removes 140,
-every other cell staying where it was.
+routed layout by an ECO (``make eco``). Its layout, that of commit
+``308c3de``, passes 29 checks of its whole sign-off and fails one of the
+ECO's own goals, 13,212 nets rerouted against a bound of 8,500 (run record
+*Release 1.2*, Result of round 27); it is not signed off, so the tables
+below give release 1.1's figures. The ECO keeps release 1.1's outline, pins,
+pin order, feed pins, grid, macros and the place of each of its cells: it removes
+140 cells and adds 2,252, among them 64 flops, 2 new leaf clock gates, 11
+copies of leaf gates and 16 of leaf buffers beside new flops, and it routes
+13,212 nets again. On that layout, ``make check-views`` passes, and ``make
+workloads`` gives 11.10, 80.14 and 152.50 mW for idle, half-bar and full
+load, with a static drop at full load of 0.482% on VDD and 0.579% on VSS
+(against release 1.1's 10.68, 79.12 and 150.75 mW, 0.479% and 0.575%);
+setup slack is +0.125 ns and hold +0.063 ns in every mode, and the
+clock-pin slew 144.1 ps at the typical corner.
 
 Each table of figures from a run names that run. Layout figures are taken
 from the layout of commit ``17c1896`` (release 1.1) and timing figures from

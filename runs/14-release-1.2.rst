@@ -417,3 +417,234 @@ CI's part of the ECO was run in a fresh clone of commit ``70d4dc2`` with
 release 1.1's routed stages copied in (``make eco-ci ECO_FROM=route`` on four
 threads): 16.5 minutes; the route check passes (router DRC 0, setup +0.449,
 hold +0.074) and the equivalence run is EQUIVALENT.
+
+Rounds 22 to 27
+---------------
+
+Rounds 22 and 23 tried to meet the nets-rerouted goal by holding the start's
+wires, as the sign-off's notes on ECOs propose: in a scratch session read
+from the DEF, every net with wires becomes a special net with the same
+shapes, which the router keeps; it routes the ECO's nets alone, and their
+wiring is spliced into the layout's DEF. The trial's scripts are in commit
+``a56ccc5`` (``eco/held_route.tcl``, ``eco/repair.tcl``,
+``scripts/def_splice.py``), taken out again in ``3b24bf0``. Each row names the edit that it ran on:
+that of commit ``70d4dc2`` (round 21's) or of ``f68de8f`` (round 24's). Counts
+of nets are made outside the flow by comparing each net's routing in the DEF
+with release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - round
+     - change
+     - result, cause and fix
+   * - 22
+     - held route with every net that has wires held
+     - (70d4dc2) the router found no access to 463 pins of the new cells:
+       held wires on Metal1 and Metal2 cover them
+   * - 22
+     - held nets with Metal1 or Metal2 wires or vias within 1.2 um of a
+       new cell's pin give way (2,479 nets)
+     - (f68de8f) 57 violations after the first call, 5 after three more calls on the
+       nets in violations, all in the crowded entries of the channel
+       between ``g_pair[2]``'s banks (near 2,640, 420 um and 3,100, 720 um),
+       where the global router counted 271 nets to cross 164 tracks. Start
+       nets changed: 2,739, with 971 new nets (round 21: 10,749 and
+       2,251). With 0.6 um, 1,459 nets gave way and 15 violations stayed
+   * - 23
+     - held nets within 10 um of the violations set free in the session
+     - (70d4dc2, 93 violations after the first call) the global router
+       still counts their old wires as blockages, so the 319 nets set free
+       overflowed the channel: 1,057 violations
+   * - 23
+     - a new session with those 319 nets free from the start
+     - (70d4dc2) 7,326 violations, and the router stopped at once
+   * - 23
+     - nets near the violations kept as ordinary nets with their wires;
+       or global routes of every net before holding
+     - (70d4dc2) 10,547 and 7,332 violations: the held wires and
+       the global routes disagree
+   * - 23
+     - the last violations mended by the router on the spliced layout,
+       read from its DEF
+     - (f68de8f) violations rose from 131 to 2,438 in two passes: the layout read
+       from DEF has no global routes for the held nets
+   * - 23
+     - timing of the spliced layout (round 22, five violations left),
+       extracted as the flow's final report does
+     - (f68de8f) setup -4.086 ns on the ``trip_limit`` fan-out, whose new wires
+       detour round the held ones (a 0.571 pF net); hold -0.221 ns. The
+       held clock nets lose the wider rule's spacing as special nets, so
+       new wires pass them at the least spacing: the clock input's net,
+       whose wires did not change, rose from 0.073 to 0.092 pF, and clock
+       arrivals at the fast corner by 0.27 ns. Routing blockages for that
+       spacing (46,000) left 104,711 violations
+   * - 23
+     - the trial's repair on that layout (setup margin 0.05 ns, hold
+       0.02 ns, every held cell in place)
+     - (f68de8f) 667 buffers for setup (-0.135 ns left) and 2,764 for hold at 168
+       endpoints, against the goal of 2,850 cells added in all; the trial
+       is taken out
+   * - 24
+     - (edit of ``f68de8f``, routed as round 21) joins bounded at 0.18 ns,
+       judged over the net's sinks and those of the gates and buffers that
+       it drives
+     - 30 copies (round 21: 26); setup -0.635 ns in the flow's final report,
+       on the register file's read path to ``core_rdata[22]``: its held nets
+       were routed again round the new ones (an ``a221oi_1`` output from 211
+       um of pin distance at 0.090 pF, slew 1.79 ns), and the repair, which
+       keeps every held cell's size, stopped there after 18 rounds.
+       ``check-port-registers`` passes on it (fire registers within 0.222 ns)
+   * - 25
+     - the buffers at held drivers kept through the edit's repair on the
+       placement's estimates (it had taken out 22 of 30)
+     - setup -0.625 ns, now on the register file's write data
+       (``u_table.wdata[10]``, ``knots[114]``) and ``trip_event``
+   * - 25b
+     - as 25, and the 419 held nets with less than 0.3 ns of setup slack on
+       the placement's estimates routed first and giving way last
+     - setup -0.710 ns
+   * - 26
+     - round 21's edit again (commit ``f1889de``), and a new stage after the
+       route's repair (``eco/clock_fix.tcl``): each clock net with a register
+       pin over 0.240 ns at the slow corner, on extracted wires, is mended
+       one by one
+     - 2 nets over: the width unit's leaf (0.295 ns) gives its two new
+       registers to a copy of its buffer (``sg13g2_buf_4``) beside them;
+       the sensor gate's net (0.251 ns), which has no new register, only
+       0.249 ns after the copy's input on its gate's input net moved one
+       level up: its own wire is 85 um where release 1.1 has 75. Setup
+       +0.074 ns, hold +0.060 ns (round 21: +0.076, +0.060)
+   * - 27
+     - (commit ``308c3de``) the clock fix also routes again a net of the
+       start that is over the bound, and mends the route's last violations
+       as the close stage does
+     - the sensor gate's net routed again with the copy's input moved: 0
+       clock nets over 0.240 ns at the slow corner; the route left 10
+       violations near the crowded channel entry, mended in two more calls
+       (router DRC 0). Setup +0.073 ns, hold +0.060 ns in the flow's final
+       report
+
+Result of round 27
+------------------
+
+``make eco`` at commit ``308c3de`` (eight threads; the clock fix and the
+stages after it took 7.8 minutes), then ``make eco-frozen`` (the [frozen]
+table gains the fix's copy) and ``make eco-picture``:
+
+.. image:: 14-release-1.2-layout.png
+   :alt: routed layout of release 1.2, the same outline and macros as release 1.1
+
+``make signoff`` on it (``signoff run signoff/fseq-eco.toml -j 8 --record``,
+47 minutes, then the project's own checks)::
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 140 changes
+           note: clock_tree: frozen.except allows 93 changes
+   PASS  slack        57 of 57 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 95 (control): ... pulse_width.v:196: g_pair[2].u_pair.u_width1.curve_valid stuck at 1
+   FAIL  goals        6 of 7 items passed
+           fail nets_rerouted: 13212 (at most 8500)
+   SIGNOFF FAIL fseq-eco (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, structure, placement, bench
+(16), grid, antenna, macros (11), crossings (11), equiv (6), parasitics,
+electrical (28), corners (15), coverage, exceptions, constrained (26), sdc
+(33), LVS (11), routing (6) and DRC (3). Setup +0.125 ns and hold +0.063 ns
+in every mode; clock-pin slew 144.1 ps at the typical corner (at most 150,
+0 of 19,278 pins over, worst ``g_pair[0].u_width1.index_low[7]``, on a
+leaf whose pins and wires are those of release 1.1); the [frozen]
+figures: 2,252 cells added, 140 removed, 0 resized, 0 moved, 13,212 nets
+rerouted. ``runs/signoff.csv`` takes the run's 16 figures under
+``fseq-eco``. The only failure is the review's bound on nets rerouted, whose
+cause is given under round 21; round 22's held route, which would meet it,
+did not close (rounds 22 and 23). The goal is left as the review set it.
+
+The project's own checks on this layout (steps of ``make signoff``, 62
+minutes in all; 20 steps passed, 2 failed: ``signoff-full`` and
+``check-port-registers``):
+
+* pass: ``check-route`` (router DRC 0, setup +0.449 / hold +0.074 on its own
+  extraction), ``equivalence-final`` (the ECO's netlist equals the patched
+  RTL), the floorplan and feed-point checks, ``check-eco-frozen``,
+  ``check-scan`` (all 19,278 flops on the 32 chains, 896 shifts, 0
+  mismatches), ``check-unknown``, ``check-gating`` (98.7%),
+  ``check-outline`` (63.4% sizing, 72.3% placed), ``check-topmetal2``, and
+  each check's bad input.
+* pass: ``check-power``: idle 11.4% and half-bar 54.1% of full load (at most
+  15% and 60%), with 100.0% of the pins annotated. Round 21's 93.2% came
+  from activity simulated on an older netlist: the check's activity rule
+  named the patched bench through a variable that make had not yet read, so
+  the rule named files under ``/`` and never ran (``Makefile``, commit
+  ``1fa79e6``).
+* fail: ``check-port-registers``: a fire register,
+  ``g_pair[1].u_build1.fire_word[12]``, is 0.403 ns off the fire interface's
+  mean clock arrival at the slow corner (at most 0.300; the sign-off's own
+  port-skew check passes at 0.409 of 0.5 ns). Its branch is late by 0.30 ns
+  at ``clkbuf_3_1__f_clk``: the edit's copy of a new clock gate
+  (``eco_clock_copy_26``, beside ``u_reg_port.core_trip[8]``) took its clock
+  input on ``clknet_2_1__f_clk``, a net of the tree's trunk 84 um off (the
+  edit falls back to any level of the tree where no net at the copied
+  gate's level takes the input), and the stub raised that net from 0.365 to
+  0.423 pF. The fix, a copy's input on a leaf-level net only, was
+  not made in this session. On round 24's layout, whose copies differ, the
+  check passed (0.222 ns).
+
+``make views`` and ``make check-views`` on this layout: 0 failed (the
+timing models' port paths within 10 ps of flat timing). ``make workloads``:
+the table below.
+
+Before and after (round 27)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 from its whole sign-off and ``make workloads`` (run record
+*Release 1.1*, integration notes), release 1.2 from the run above and from
+``make workloads`` on the same layout (four threads, 12, 14 and 15 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - cells added, removed, resized, moved
+     - (start)
+     - 2,252, 140, 0, 0
+   * - nets rerouted
+     - (start)
+     - 13,212 (goal 8,500: missed)
+   * - setup, slow corner, func and mbist
+     - +0.188 ns
+     - +0.125 ns
+   * - hold, every mode
+     - +0.070 ns
+     - +0.063 ns
+   * - power, idle / half-bar / full load, typical corner
+     - 10.68 / 79.12 / 150.75 mW
+     - 11.10 / 80.14 / 152.50 mW
+   * - clock power at full load
+     - 32.96 mW
+     - 33.30 mW
+   * - static drop at full load, VDD and VSS
+     - 0.479%, 0.575%
+     - 0.482%, 0.579%
+   * - clock-pin slew, typical (limit 150 ps)
+     - 141.7 ps
+     - 144.1 ps
+
+Setup moves the wrong way by 63 ps: the worst endpoint is, as in round 21,
+``g_pair[1].u_width0.zone_waiting[0]`` (from ``stream_valid``, +0.125 ns), on
+the zone decode that this unit's new ``trip_check`` samples through a buffer
+at the held driver; the shares of the buffer's input, of the rerouted nets
+and of the clock copies in the loss were not taken apart. Power
+grows with the ECO's 2,252 cells and 64 flops: 1.75 mW at full load, 0.34 mW
+of it in the clock; the drop follows the power. The clock-pin slew grows by
+2.4 ps on a leaf of release 1.1 whose pins and wires did not change; whether
+its gate's input or its neighbours' wires moved it was not traced.

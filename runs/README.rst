@@ -160,3 +160,15 @@ specification's uncertainty. Area is the cell area without macros.
      - -
      - 0
      - 2.385
+   * - ``14-release-1.2.rst``
+     - ``308c3de`` (ECO on ``17c1896``'s layout, round 27)
+     - release 1.2: rounds 22 to 27 (a held route tried and taken out; clock
+       nets mended after routing); whole sign-off fails only on the
+       nets-rerouted goal (13,212 of 8,500), 29 checks pass; own checks:
+       fire port registers fail
+     - +0.125
+     - 0
+     - +0.063
+     - -
+     - 0
+     - 2.385
