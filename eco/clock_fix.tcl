@@ -18,8 +18,7 @@
 #   where release 1.1 has 75, and moving the copy's input alone took its
 #   slew from 0.251 to 0.249 ns.)
 #
-# A copy's input on a net of the tree's trunk moves down to a leaf-level net
-# below it. Only the changed nets are routed again. The bound is 0.240 ns at the slow
+# Only the changed nets are routed again. The bound is 0.240 ns at the slow
 # corner: over the layout of commit 70d4dc2, the typical corner's clock-pin
 # slew was 0.62 times the slow corner's (0.182/0.290 and 0.152/0.246 ns).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -144,58 +143,6 @@ dict for {name slew} $over {
     dict set changed [$parent getName] $parent
     puts "clock fix: $name: [$inst getName]'s input from [$input_net getName] to [$parent getName]"
   }
-}
-
-# A copy whose clock input sits on a net of the tree's trunk (one that drives
-# clock buffers) loads that trunk with its stub: on the layout of commit
-# 308c3de, a gate's copy 84 um off a trunk net made a fire register 0.403 ns
-# late against its interface's mean (at most 0.300). Its input moves down to
-# the nearest leaf-level net with room below that trunk net.
-proc drives_buffers {net} {
-  # leaf buffers may feed other leaf buffers; those nets count as leaves
-  if {[string match clknet_leaf_* [$net getName]]} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} { return 1 }
-  }
-  return 0
-}
-proc leaves_below {net} {
-  set leaves {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set next [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$next getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} continue
-      set out [[$inst findITerm X] getNet]
-      if {[string match clkbuf_leaf_* [$inst getName]]} { lappend leaves $out } else { lappend queue $out }
-    }
-  }
-  return $leaves
-}
-foreach inst [$block getInsts] {
-  if {![string match eco_clock_copy_* [$inst getName]]} continue
-  set input [clock_input $inst]
-  set net [$input getNet]
-  if {$net eq "NULL" || ![drives_buffers $net]} continue
-  set best ""
-  foreach leaf [leaves_below $net] {
-    if {[llength [$leaf getITerms]] > 8} continue
-    set driver [driver_of $leaf]
-    set d [expr {abs([lindex [$driver getLocation] 0] - [lindex [$inst getLocation] 0]) + abs([lindex [$driver getLocation] 1] - [lindex [$inst getLocation] 1])}]
-    if {$best eq "" || $d < [lindex $best 1]} { set best [list $leaf $d] }
-  }
-  if {$best eq ""} {
-    puts "clock fix: [$inst getName]'s input on the trunk net [$net getName] has no leaf with room below it; left as it is"
-    continue
-  }
-  lassign $best leaf d
-  $input disconnect
-  $input connect $leaf
-  dict set changed [$net getName] $net
-  dict set changed [$leaf getName] $leaf
-  puts [format "clock fix: %s's input from the trunk net %s to the leaf %s, %.1f um from its driver" [$inst getName] [$net getName] [$leaf getName] [expr {$d / 1000.0}]]
 }
 
 # the copies take free sites beside their registers; every other cell stays
