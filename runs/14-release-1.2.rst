@@ -418,7 +418,7 @@ release 1.1's routed stages copied in (``make eco-ci ECO_FROM=route`` on four
 threads): 16.5 minutes; the route check passes (router DRC 0, setup +0.449,
 hold +0.074) and the equivalence run is EQUIVALENT.
 
-Rounds 22 to 27
+Rounds 22 to 28
 ---------------
 
 Rounds 22 and 23 tried to meet the nets-rerouted goal by holding the start's
@@ -525,6 +525,15 @@ with release 1.1's.
        violations near the crowded channel entry, mended in two more calls
        (router DRC 0). Setup +0.073 ns, hold +0.060 ns in the flow's final
        report
+   * - 28
+     - (commit ``7dc78e5``, taken out in ``1092530``) after round 27's
+       layout, the clock fix also moves an edit's copy whose clock input
+       sits on a trunk net down to the nearest leaf with room below it,
+       for the port-register miss found below
+     - the two copies so moved (``eco_clock_copy_13`` and ``_26``) went
+       281 and 215 um from their new leaves' drivers, and the route left 10
+       violations that the close stage could not mend; the layout was not
+       finished, and round 27's stands
 
 Result of round 27
 ------------------
@@ -593,8 +602,9 @@ minutes in all; 20 steps passed, 2 failed: ``signoff-full`` and
   input on ``clknet_2_1__f_clk``, a net of the tree's trunk 84 um off (the
   edit falls back to any level of the tree where no net at the copied
   gate's level takes the input), and the stub raised that net from 0.365 to
-  0.423 pF. The fix, a copy's input on a leaf-level net only, was
-  not made in this session. On round 24's layout, whose copies differ, the
+  0.423 pF. Moving such inputs down to a leaf after routing did not close
+  the route (round 28); a copy's input on a leaf-level net from the edit
+  on, or a buffer that isolates the stub on the trunk, was not tried. On round 24's layout, whose copies differ, the
   check passed (0.222 ns).
 
 ``make views`` and ``make check-views`` on this layout: 0 failed (the
