@@ -611,6 +611,13 @@ minutes in all; 20 steps passed, 2 failed: ``signoff-full`` and
 timing models' port paths within 10 ps of flat timing). ``make workloads``:
 the table below.
 
+CI's part of the ECO, with the clock fix, ran in a fresh clone of commit
+``aa7d659`` (whose flow files equal those of the last commit of this
+session) with release 1.1's routed stages copied in (``make eco-ci
+ECO_FROM=route`` on eight threads): 20.1 minutes; the clock fix found the
+same two nets and left none over its bound, the route check passes (router
+DRC 0) and the equivalence run is EQUIVALENT.
+
 Before and after (round 27)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
