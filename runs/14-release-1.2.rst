@@ -618,6 +618,17 @@ ECO_FROM=route`` on eight threads): 20.1 minutes; the clock fix found the
 same two nets and left none over its bound, the route check passes (router
 DRC 0) and the equivalence run is EQUIVALENT.
 
+The release run on the same layout (``signoff run signoff/fseq-eco.toml
+--release -j 8 --out build/signoff-release-r27``, 47 minutes)::
+
+   FAIL  goals        6 of 7 items passed
+           fail nets_rerouted: 13212 (at most 8500)
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL fseq-eco (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+Every other check passed, as in the run above, and the release's record
+check compares the run's figures with ``runs/signoff.csv`` and passes.
+
 Before and after (round 27)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
