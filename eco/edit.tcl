@@ -496,12 +496,10 @@ proc input_pin {inst} { expr {[is_gate $inst] ? "CLK" : "A"} }
 
 # A copy of a leaf gate or leaf buffer beside a register: the same inputs,
 # with its clock input on the net with room whose driver is nearest, among the
-# nets of the buffer tree that feeds the driver's peers (the other gates of the
-# same clock, or the other leaves of the same clock) at the level of the
-# driver's own input. Only where no net of that level has room does it take a
-# net of another level. A copy is made of the layout's own gates and buffers
-# only, and its clock input takes no copy in turn; where no net has room for
-# it, no copy is made.
+# nets at every level of the buffer tree that feeds the driver's peers (the
+# other gates of the same clock, or the other leaves of the same clock). A copy
+# is made of the layout's own gates and buffers only, and its clock input
+# takes no copy in turn; where no net has room for it, no copy is made.
 set ::copies 0
 set ::copied {}
 set ::origin {}
@@ -548,8 +546,7 @@ proc copy_driver {driver inst names} {
       }
     }
   }
-  set candidates [ranked $inst $level]
-  if {![llength $candidates]} { set candidates [ranked $inst [dict keys $inputs]] }
+  set candidates [concat [ranked $inst $level] [ranked $inst [dict keys $inputs]]]
   if {![llength $candidates]} { return "" }
   incr ::copies
   # a copy of a leaf buffer is at least of the fourth size, since its leaf's
@@ -568,8 +565,8 @@ proc copy_driver {driver inst names} {
   attach $copy $output $net
   dict lappend ::copied [$driver getName] $net
   place_at $copy [$inst getLocation]
-  # its input on the nearest net whose slew it keeps within bounds, within
-  # 100 um
+  # its input on the nearest net whose slew it keeps within bounds, at the
+  # driver's level first and within 100 um; else on the nearest at any level
   set input ""
   foreach entry $candidates {
     lassign $entry name distance
