@@ -26,39 +26,7 @@ while {[gets $file name] >= 0} {
   lappend held $inst
 }
 close $file
-
-# Held cells on the paths that miss setup after the route may change size,
-# not place: the route lengthens wires of the start that read new sinks, such
-# as the write data bus that TRIP_LIMIT's registers joined, and held cells of
-# the smallest sizes then drive them with slews over a nanosecond, which no
-# change of the new cells can mend (run record Release 1.2, rounds 29 and 30).
-source $::env(FLOW_SCRIPTS)/via_resistance.tcl
-source $::env(FLOW_SCRIPTS)/corner_rules.tcl
-extract_parasitics -for_timing -ext_model_file $::slow_rules
-set freed {}
-foreach end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
-  foreach point [get_property $end points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell eq ""} continue
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || ![$inst isDoNotTouch]} continue
-    set master [[$inst getMaster] getName]
-    if {[string match clkbuf_* [$inst getName]] || [string match *lgcp* $master]} continue
-    $inst setDoNotTouch 0
-    dict set freed [$inst getName] $master
-  }
-}
-puts "eco: [dict size $freed] held cells on paths that miss setup may change size"
 source $::env(ECO_ROUTE_REPAIR)
-set resized 0
-dict for {name master} $freed {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
-    puts "eco: $name resized from $master to [[$inst getMaster] getName]"
-    incr resized
-  }
-}
-puts "eco: $resized held cells resized"
 foreach inst $held {
   $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
