@@ -8,12 +8,6 @@
 source $::env(FLOW_SCRIPTS)/via_resistance.tcl
 source $::env(FLOW_SCRIPTS)/corner_rules.tcl
 
-# Where the route leaves a miss of over a tenth of the period, laypnr's repair
-# prices slack against area and stops with no change (RSZ-9933 in rounds 29 to
-# 32: "1 % of the period is worth 1.3 % of area"); area counts for little in
-# an ECO on a die with a fifth of its rows free, so slack is priced higher.
-set_opt_config -area_per_period 20
-
 repair_routed_timing -rounds 8 -more_rounds -all_gains -setup_margin 0.05 -hold_margin 0.05 \
   -repair_args $::env(ECO_REPAIR_ARGS) \
   -extract_args [list -ext_model_file $::slow_rules] \
