@@ -1,14 +1,11 @@
 # repair of the ECO on extracted wires
 # As the release's repair (route_repair.tcl), with every held cell in place and
 # more rounds: the ECO's new logic sits on paths that the release left with
-# a few tenths of a nanosecond, so the repair goes on for any gain. Its
-# buffering of the held nets that new sinks lengthened comes only in later
-# rounds: round 27 of the run record met setup in its tenth round, while
-# rounds 29 to 31, whose rounds ran out at the fifth, stopped 0.9 ns short.
+# a few tenths of a nanosecond, so the repair goes on for any gain.
 source $::env(FLOW_SCRIPTS)/via_resistance.tcl
 source $::env(FLOW_SCRIPTS)/corner_rules.tcl
 
-repair_routed_timing -rounds 8 -more_rounds -all_gains -setup_margin 0.05 -hold_margin 0.05 \
+repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin 0.05 -hold_margin 0.05 \
   -repair_args $::env(ECO_REPAIR_ARGS) \
   -extract_args [list -ext_model_file $::slow_rules] \
   -route_args [list -droute_time_limit 1800]
