@@ -422,14 +422,8 @@ foreach inst $logic {
 # register file's address decode, with 0.41 ns of slack, with 185 and 257 um
 # of wire, and the read path to core_rdata missed setup by 0.72 ns. Buffers
 # on all 282 held nets read from afar crowded the drivers' rows, and detailed
-# routing no longer converged.) A net that new cells read from more than
-# 400 um off its driver feeds them through such a buffer whatever its slack:
-# TRIP_LIMIT's write data mux, about 1 mm from the write data register it
-# reads, and the trip comparisons, 600 to 900 um from the zone sums, put the
-# whole of that wire on the held nets, whose smallest drivers then missed
-# setup by up to 0.97 ns on the register file's write paths (rounds 29 to 33
-# of the run record). A buffer that the legaliser then moves more than 30 um
-# off the driver is taken back.
+# routing no longer converged.) A buffer that the legaliser then moves more
+# than 30 um off the driver is taken back.
 set ::net_taps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -443,10 +437,10 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || [dict exists $created_names [$driver getName]] || ![llength $loads]} continue
   set name [$net getName]
-  if {![dict exists $::held_slack $name]} continue
-  set reach 0
-  foreach iterm $loads { set reach [expr {max($reach, [distance [$iterm getInst] $driver])}] }
-  set far [expr {([dict get $::held_slack $name] < 2.0 && $reach > 30000) || $reach > 400000}]
+  if {![dict exists $::held_slack $name] || [dict get $::held_slack $name] >= 2.0} continue
+  foreach iterm $loads {
+    if {[distance [$iterm getInst] $driver] > 30000} { set far 1 }
+  }
   if {!$far} continue
   incr taps
   set name [$net getName]
@@ -470,7 +464,6 @@ dict for {buffer entry} $::net_taps {
   set ::created [lsearch -all -inline -not -exact $::created $buffer]
   odb::dbNet_destroy [$block findNet $tap]
   odb::dbInst_destroy $buffer
-  dict unset ::net_taps $buffer
   incr undone
 }
 puts "eco: $undone of those buffers taken back, the legaliser having moved them off their driver"
@@ -795,10 +788,6 @@ foreach inst $::created {
   }
 }
 foreach inst $held { $inst setDoNotTouch 1 }
-# The buffers at held drivers stay through this repair, which judges on the
-# placement's estimates and took out 22 of 30 of them in round 25 of the run
-# record and 99 buffers in round 34.
-dict for {buffer entry} $::net_taps { $buffer setDoNotTouch 1 }
 foreach net [$block getNets] {
   if {![dict exists $new_nets [$net getName]]} { $net setDoNotTouch 1 }
 }
@@ -841,7 +830,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 foreach inst $held { $inst setDoNotTouch 0 }
-dict for {buffer entry} $::net_taps { $buffer setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst $held { $inst setPlacementStatus PLACED }
 puts "eco: [dict size $rerouted] nets to route again"
