@@ -496,17 +496,10 @@ proc input_pin {inst} { expr {[is_gate $inst] ? "CLK" : "A"} }
 
 # A copy of a leaf gate or leaf buffer beside a register: the same inputs,
 # with its clock input on the net with room whose driver is nearest, among the
-# nets of the buffer tree that feeds the driver's peers (the other gates of the
-# same clock, or the other leaves of the same clock) at the level of the
-# driver's own input or below it: leaf nets for a gate, and for a leaf buffer
-# also the leaf nets under the nets that feed leaf buffers. A copy is made of
-# the layout's own gates and buffers only, and its clock input takes no copy in
-# turn; where no net has room for it, no copy is made. A net above the
-# driver's level feeds a whole branch of the tree: in round 27 of the run
-# record, a gate's copy whose input took clknet_2_1__f_clk, 84 um away, delayed
-# that branch by 0.31 ns at the fast corner, which took 379 registers under the
-# hold margin (the route's repair added 719 hold buffers for them) and put the
-# fire interface's registers 0.403 ns apart.
+# nets at every level of the buffer tree that feeds the driver's peers (the
+# other gates of the same clock, or the other leaves of the same clock). A copy
+# is made of the layout's own gates and buffers only, and its clock input
+# takes no copy in turn; where no net has room for it, no copy is made.
 set ::copies 0
 set ::copied {}
 set ::origin {}
@@ -542,22 +535,18 @@ proc copy_driver {driver inst names} {
     foreach name [tree_nets [[$peer findITerm [input_pin $peer]] getNet]] { dict set inputs $name 1 }
   }
   set level {}
-  set below {}
   foreach name [dict keys $inputs] {
     set net [$::block findNet $name]
-    set source [driver_of $net]
-    set leaf [expr {$source ne "" && [string match clkbuf_leaf_* [$source getName]]}]
     if {[is_gate $driver]} {
-      if {$leaf} { lappend level $name }
+      set source [driver_of $net]
+      if {$source ne "" && [string match clkbuf_leaf_* [$source getName]]} { lappend level $name }
     } else {
       foreach iterm [$net getITerms] {
         if {[string match clkbuf_leaf_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} { lappend level $name; break }
       }
-      if {$leaf && [lsearch -exact $level $name] < 0} { lappend below $name }
     }
   }
-  set candidates [concat [ranked $inst $level] [ranked $inst [concat $level $below]]]
-  if {![llength $candidates]} { set candidates [ranked $inst [dict keys $inputs]] }
+  set candidates [concat [ranked $inst $level] [ranked $inst [dict keys $inputs]]]
   if {![llength $candidates]} { return "" }
   incr ::copies
   # a copy of a leaf buffer is at least of the fourth size, since its leaf's
@@ -577,8 +566,7 @@ proc copy_driver {driver inst names} {
   dict lappend ::copied [$driver getName] $net
   place_at $copy [$inst getLocation]
   # its input on the nearest net whose slew it keeps within bounds, at the
-  # driver's level first and within 100 um; else on the nearest, at that
-  # level or below
+  # driver's level first and within 100 um; else on the nearest at any level
   set input ""
   foreach entry $candidates {
     lassign $entry name distance
