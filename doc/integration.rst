@@ -15,7 +15,10 @@ routed layout by an ECO (``make eco``). Its layout, that of commit
 ``308c3de``, passes 29 checks of its whole sign-off and fails one of the
 ECO's own goals, 13,212 nets rerouted against a bound of 8,500 (run record
 *Release 1.2*, Result of round 27); it is not signed off, so the tables
-below give release 1.1's figures. The ECO keeps release 1.1's outline, pins,
+below give release 1.1's figures, and those of clock arrival, slack and
+power give release 1.2's beside them, from the runs on that layout. The
+ECO's 64 new flops join existing scan chains and clock leaves, so the chain
+lengths and clock counts below are release 1.1's. The ECO keeps release 1.1's outline, pins,
 pin order, feed pins, grid, macros and the place of each of its cells: it removes
 140 cells and adds 2,252, among them 64 flops, 2 new leaf clock gates, 11
 copies of leaf gates and 16 of leaf buffers beside new flops, and it routes
@@ -368,6 +371,38 @@ clock-pin slew reaches 141.7 ps at the typical corner (sign-off's limit
      - 0.221
      - 0.006
 
+.. list-table:: Release 1.2: the same on the ECO's layout of ``308c3de`` (check
+   ``clocks`` of its whole sign-off, run record *Release 1.2*, Result of round
+   27)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - ``clk`` port register off the mean
+     - ``reg_clk`` mean
+     - ``reg_clk`` port register off the mean
+   * - slow
+     - 3.005
+     - 0.409
+     - 0.493
+     - 0.009
+   * - typical
+     - 1.898
+     - 0.328
+     - 0.318
+     - 0.006
+   * - fast
+     - 1.262
+     - 0.277
+     - 0.222
+     - 0.006
+
+In release 1.2 the farthest port register is ``g_pair[1].u_build1.fire_word[12]``
+at every corner: its branch of the tree takes an edit's copy of a clock gate
+on a trunk net, which the project's port-register check fails at the slow
+corner (0.403 ns against 0.300 on its own run), while the sign-off's port
+skew check passes (at most 0.5 ns in func and mbist).
+
 .. list-table:: Insertion delay and skew at the register clock pins in ns,
    macros and clock gates left out (flow's final report ``6_clock.rpt`` of
    ``17c1896``)
@@ -641,6 +676,59 @@ recovery and removal are not timed there.
      - not timed
      - not timed
 
+.. list-table:: Release 1.2: the same on the ECO's layout of ``308c3de`` (check
+   ``slack`` of its whole sign-off, run record *Release 1.2*, Result of round
+   27)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - recovery
+     - removal
+   * - func, mbist
+     - slow
+     - +0.125
+     - +0.113
+     - +0.401
+     - +0.369
+   * - func, mbist
+     - typical
+     - +1.699
+     - +0.137
+     - +2.719
+     - +0.198
+   * - func, mbist
+     - fast
+     - +2.272
+     - +0.063
+     - +3.329
+     - +0.110
+   * - shift
+     - slow
+     - +4.859
+     - +0.198
+     - not timed
+     - not timed
+   * - shift
+     - typical
+     - +5.986
+     - +0.137
+     - not timed
+     - not timed
+   * - shift
+     - fast
+     - +6.628
+     - +0.063
+     - not timed
+     - not timed
+
+In release 1.2 the worst setup at the slow corner is
+``g_pair[1].u_width0.zone_waiting[0]`` (from ``stream_valid``), and in shift
+the path from the new read mask (``u_reg_port.core_trip``) into
+``reg_rdata``.
+
 Timing model
 ^^^^^^^^^^^^
 
@@ -806,6 +894,51 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
      - 0.575 (6.90 mV)
      - 0.598
      - 0.719
+
+.. list-table:: Release 1.2: the same on the ECO's layout of ``308c3de`` (``make
+   workloads``, run record *Release 1.2*, Result of round 27)
+   :header-rows: 1
+
+   * - workload
+     - total
+     - cells
+     - clock
+     - macros
+     - drop VDD
+     - drop VSS
+     - VDD at 1.25 x
+     - VSS at 1.25 x
+   * - idle
+     - 11.10
+     - 11.06
+     - 5.61
+     - 0.04
+     - 0.074 (0.888 mV)
+     - 0.069 (0.831 mV)
+     - 0.092
+     - 0.087
+   * - half-bar
+     - 80.14
+     - 52.92
+     - 18.87
+     - 27.22
+     - 0.350 (4.2 mV)
+     - 0.411 (4.93 mV)
+     - 0.437
+     - 0.514
+   * - full load
+     - 152.50
+     - 98.10
+     - 33.30
+     - 54.41
+     - 0.482 (5.79 mV)
+     - 0.579 (6.95 mV)
+     - 0.603
+     - 0.724
+
+Release 1.2 draws 1.75 mW more at full load, 0.34 mW of it in the clock,
+with the ECO's 2,252 cells and 64 flops; its project power check reads idle
+at 11.4% and half-bar at 54.1% of full load (run record *Release 1.2*).
 
 Clock is the part of the cells' power in the clock tree and the clock gates.
 Against full load, idle draws 11.0% and half-bar 53.9% of the standard-cell

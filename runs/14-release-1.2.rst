@@ -676,3 +676,110 @@ grows with the ECO's 2,252 cells and 64 flops: 1.75 mW at full load, 0.34 mW
 of it in the clock; the drop follows the power. The clock-pin slew grows by
 2.4 ps on a leaf of release 1.1 whose pins and wires did not change; whether
 its gate's input or its neighbours' wires moved it was not traced.
+
+Rounds 29 to 34
+---------------
+
+A session after the release run looked for the causes of the two misses on
+round 27's layout, the nets-rerouted goal and the port-register check, and
+tried fixes in the ECO's scripts. None of its layouts met setup, so round
+27's layout (commit ``308c3de``) stands; every script change below was taken
+out again, and the flow's files at the end of the session equal those of
+commit ``4940942``. Figures are the flow's final report at the slow corner
+unless named otherwise; counts of nets are made by comparing each net's
+pins and wiring in the ECO's DEF with release 1.1's, as in rounds 12 and 13.
+
+Where the rerouted nets come from. ``scripts/eco_restore.py`` (commit
+``fd6eba1``, removed in the next one) takes each net of the start whose pins
+are unchanged and whose wiring differs, and asks whether its start wiring
+could be put back: only where no shape of a new or rewired net, no new cell
+and no other rerouted net that stays lies within 0.6 um of it (more than
+the largest spacing of the routing layers, the clock tree's wider rule
+included). On round 27's DEF it counts 9,443 such nets, 2,252 new and 1,377
+rewired. Of the 9,443, 7,985 lie within the spacing of a shape of the ECO
+that stays, and 5,234 even under one (no spacing at all); 40 could take
+their wiring back. The nets that the router moved are the neighbours whose
+tracks the ECO's own wires now take, so no step after the route can give
+them back. The count is made almost entirely by the first detailed route:
+on round 29's stages (below), 8,671 start nets had moved after it and 8,813
+at the end.
+
+Where round 27's hold buffers come from. The route's repair in round 27
+added 830 hold buffers, 719 of them in its one call on the fast corner's
+extraction. ``scripts/hold_scan.tcl`` (commit ``41cabeb``, removed in the next one) lists the
+endpoints under the repair's hold margin of 0.07 ns at the fast corner: 139
+on release 1.1's final layout, 716 on round 27's stage after the ECO's
+detailed route (187 of them below 0), of which 379 lie in
+``g_pair[1].u_build1`` and ``g_pair[1].u_pulse1`` and 92 in ``g_pair[2]``.
+On one of them, ``g_pair[2].u_width0.curve_value[10]``, the capture clock
+reaches ``clkbuf_leaf_9_clk`` 0.31 ns later than in release 1.1 (its delay
+from 0.180 to 0.489 ns at the fast corner), behind ``clkbuf_2_1__f_clk``,
+whose net took the clock input of the edit's copy ``eco_clock_copy_26`` (the
+cause of the port-register miss, Result of round 27). Both the port-register
+miss and most of the hold buffers thus come from that one copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - round
+     - change
+     - result, cause and fix
+   * - 29
+     - (commit ``7818540``) a copy's clock input only on nets at its
+       driver's level: leaf nets for a gate's copy, nets that feed leaf
+       buffers for a leaf buffer's copy
+     - ``eco_clock_copy_26`` on ``eco_clock_net_19`` (a leaf net, 146 um);
+       port registers within 0.223 ns (check passes); the route's repair
+       added 207 hold buffers; 1,240 new, 675 rewired and 8,813 rerouted nets
+       (10,728, against 13,072 counted so on round 27). But a leaf
+       buffer's copy (``eco_clock_copy_12``) moved from a leaf net 63 um off
+       to ``clknet_7_0__f_clk`` 125 um off, and setup missed by 0.885 ns
+       (``trip_event`` and ``core_rdata[22]``); the repair ended its rounds
+       with no change
+   * - 30
+     - (commit ``40a69d6``) a copy's clock input on nets at its driver's
+       level or below, never above: only ``eco_clock_copy_26`` differs from
+       round 27's edit
+     - setup -0.972 ns, on the register file's write data
+       (``g_pair[3].u_table.wdata[10]``, ``u_reg_file.knots[114]``): the new
+       write data mux of TRIP_LIMIT reads ``u_reg_port.acc_wdata[10]`` from
+       about 1 mm away, so that net grew from 20 to 1,045 um and its
+       ``sdfrbpq_1`` drives it with a slew of 1.7 ns. The repair ended its
+       rounds with no change on that path. Hold buffers: 318. The port
+       registers were not checked on this layout (the message of commit
+       ``40a69d6`` gives round 29's figure)
+   * - 31
+     - (commit ``6badde8``) held cells on paths that miss setup after the
+       route left free to change size in the repair (431 cells)
+     - none resized; setup -0.977 ns
+   * - 32
+     - (commit ``0afe23f``) the repair may take 8 rounds (was 4)
+     - its seventh round changed nothing and the rounds ended; setup
+       -0.972 ns. Round 27 had met setup in its tenth round by a buffering
+       step that came only after two undone rounds, at a miss of 0.763 ns;
+       here the miss stayed at 0.90 ns, over a tenth of the period, where
+       the repair does least
+   * - 33
+     - (commit ``9927e1d``) the repair prices slack at 20 times area
+     - the same: 0.899 ns short at the repair's end, no change in its last
+       round
+   * - 34
+     - (commit ``d51e59f``) a held net that new cells read from more than
+       400 um off its driver feeds them through a buffer beside the driver,
+       whatever its slack (140 buffers, kept through the repair on the
+       placement's estimates; a first run without keeping them was stopped
+       after its edit)
+     - the write paths met; setup -0.342 ns on 34 endpoints (read data
+       ``core_rdata[10]``, the zone decode ``zone_waiting[6]``, four
+       ``trip_event``, clock gates' enables), hold +0.061 ns at the fast
+       corner; 1,424 new, 734 rewired and 9,114 rerouted nets; not taken
+       further in this session
+
+Round 27's edit again: ``make eco`` at commit ``c77b75c``, whose flow files
+equal those of ``4940942`` and ``308c3de``, on eight threads from the edit on
+(21.3 minutes), wrote a final DEF equal byte for byte to round 27's (sha256
+``f20b3fab8d52519a...``); the flow's final report reads setup +0.073 ns and
+hold +0.060 ns, and ``check-port-registers`` fails as before (0.403 ns at
+the slow corner). The ECO repeats, and round 27's sign-off figures hold for
+the files at the end of the session.

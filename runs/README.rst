@@ -172,3 +172,35 @@ specification's uncertainty. Area is the cell area without macros.
      - -
      - 0
      - 2.385
+   * - ``14-release-1.2.rst``
+     - ``7818540`` (ECO trial, round 29)
+     - release 1.2: copies' clock inputs at their driver's level; port
+       registers within 0.223 ns, 207 hold buffers, but setup missed;
+       taken out
+     - -0.885
+     - -22.843
+     - +0.071
+     - -
+     - 0
+     - -
+   * - ``14-release-1.2.rst``
+     - ``40a69d6`` (ECO trial, round 30; rounds 31 to 33 alike)
+     - release 1.2: copies' clock inputs at their driver's level or below;
+       setup missed on the register file's write data, which the repair
+       left unchanged; taken out
+     - -0.972
+     - -25.265
+     - +0.053
+     - -
+     - -
+     - -
+   * - ``14-release-1.2.rst``
+     - ``d51e59f`` (ECO trial, round 34)
+     - release 1.2: as round 30, and buffers at the drivers of held nets
+       read from over 400 um; setup missed on 34 endpoints; taken out
+     - -0.342
+     - -3.840
+     - +0.061
+     - -
+     - 0
+     - -
