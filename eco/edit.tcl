@@ -422,17 +422,9 @@ foreach inst $logic {
 # register file's address decode, with 0.41 ns of slack, with 185 and 257 um
 # of wire, and the read path to core_rdata missed setup by 0.72 ns. Buffers
 # on all 282 held nets read from afar crowded the drivers' rows, and detailed
-# routing no longer converged.) A net whose setup slack the new loads take
-# by more than 0.3 ns to under 0.3 ns, on the placement's estimates with the
-# new cells where they stand, feeds them through such a buffer too: the write
-# data that TRIP_LIMIT's mux reads from about 1 mm off had more than 2 ns
-# before the edit, and its register file paths then missed setup by up to
-# 0.97 ns (rounds 30 to 33 of the run record); a buffer on every net read
-# from over 400 um (140 nets, round 34) crowded the read path instead. A
-# buffer that the legaliser then moves more than 30 um off the driver is
-# taken back.
+# routing no longer converged.) A buffer that the legaliser then moves more
+# than 30 um off the driver is taken back.
 set ::net_taps {}
-estimate_parasitics -placement
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set driver ""
@@ -445,19 +437,11 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || [dict exists $created_names [$driver getName]] || ![llength $loads]} continue
   set name [$net getName]
-  if {![dict exists $::held_slack $name]} continue
+  if {![dict exists $::held_slack $name] || [dict get $::held_slack $name] >= 2.0} continue
   foreach iterm $loads {
     if {[distance [$iterm getInst] $driver] > 30000} { set far 1 }
   }
   if {!$far} continue
-  set before [dict get $::held_slack $name]
-  set now $before
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin ne ""} { set now [get_property $pin slack_max] }
-  }
-  if {$before >= 2.0 && !($now < 0.3 && $now < $before - 0.3)} continue
   incr taps
   set name [$net getName]
   set buffer [new_inst "eco_tap_$taps" sg13g2_buf_2]
@@ -480,7 +464,6 @@ dict for {buffer entry} $::net_taps {
   set ::created [lsearch -all -inline -not -exact $::created $buffer]
   odb::dbNet_destroy [$block findNet $tap]
   odb::dbInst_destroy $buffer
-  dict unset ::net_taps $buffer
   incr undone
 }
 puts "eco: $undone of those buffers taken back, the legaliser having moved them off their driver"
@@ -513,17 +496,10 @@ proc input_pin {inst} { expr {[is_gate $inst] ? "CLK" : "A"} }
 
 # A copy of a leaf gate or leaf buffer beside a register: the same inputs,
 # with its clock input on the net with room whose driver is nearest, among the
-# nets of the buffer tree that feeds the driver's peers (the other gates of the
-# same clock, or the other leaves of the same clock) at the level of the
-# driver's own input or below it: leaf nets for a gate, and for a leaf buffer
-# also the leaf nets under the nets that feed leaf buffers. A copy is made of
-# the layout's own gates and buffers only, and its clock input takes no copy in
-# turn; where no net has room for it, no copy is made. A net above the
-# driver's level feeds a whole branch of the tree: in round 27 of the run
-# record, a gate's copy whose input took clknet_2_1__f_clk, 84 um away, delayed
-# that branch by 0.31 ns at the fast corner, which took 379 registers under the
-# hold margin (the route's repair added 719 hold buffers for them) and put the
-# fire interface's registers 0.403 ns apart.
+# nets at every level of the buffer tree that feeds the driver's peers (the
+# other gates of the same clock, or the other leaves of the same clock). A copy
+# is made of the layout's own gates and buffers only, and its clock input
+# takes no copy in turn; where no net has room for it, no copy is made.
 set ::copies 0
 set ::copied {}
 set ::origin {}
@@ -559,22 +535,18 @@ proc copy_driver {driver inst names} {
     foreach name [tree_nets [[$peer findITerm [input_pin $peer]] getNet]] { dict set inputs $name 1 }
   }
   set level {}
-  set below {}
   foreach name [dict keys $inputs] {
     set net [$::block findNet $name]
-    set source [driver_of $net]
-    set leaf [expr {$source ne "" && [string match clkbuf_leaf_* [$source getName]]}]
     if {[is_gate $driver]} {
-      if {$leaf} { lappend level $name }
+      set source [driver_of $net]
+      if {$source ne "" && [string match clkbuf_leaf_* [$source getName]]} { lappend level $name }
     } else {
       foreach iterm [$net getITerms] {
         if {[string match clkbuf_leaf_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} { lappend level $name; break }
       }
-      if {$leaf && [lsearch -exact $level $name] < 0} { lappend below $name }
     }
   }
-  set candidates [concat [ranked $inst $level] [ranked $inst [concat $level $below]]]
-  if {![llength $candidates]} { set candidates [ranked $inst [dict keys $inputs]] }
+  set candidates [concat [ranked $inst $level] [ranked $inst [dict keys $inputs]]]
   if {![llength $candidates]} { return "" }
   incr ::copies
   # a copy of a leaf buffer is at least of the fourth size, since its leaf's
@@ -594,8 +566,7 @@ proc copy_driver {driver inst names} {
   dict lappend ::copied [$driver getName] $net
   place_at $copy [$inst getLocation]
   # its input on the nearest net whose slew it keeps within bounds, at the
-  # driver's level first and within 100 um; else on the nearest, at that
-  # level or below
+  # driver's level first and within 100 um; else on the nearest at any level
   set input ""
   foreach entry $candidates {
     lassign $entry name distance
@@ -805,10 +776,6 @@ foreach inst $::created {
   }
 }
 foreach inst $held { $inst setDoNotTouch 1 }
-# The buffers at held drivers stay through this repair, which judges on the
-# placement's estimates and took out 22 of 30 of them in round 25 of the run
-# record and 99 buffers in round 34.
-dict for {buffer entry} $::net_taps { $buffer setDoNotTouch 1 }
 foreach net [$block getNets] {
   if {![dict exists $new_nets [$net getName]]} { $net setDoNotTouch 1 }
 }
@@ -851,7 +818,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 foreach inst $held { $inst setDoNotTouch 0 }
-dict for {buffer entry} $::net_taps { $buffer setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst $held { $inst setPlacementStatus PLACED }
 puts "eco: [dict size $rerouted] nets to route again"
