@@ -773,8 +773,25 @@ miss and most of the hold buffers thus come from that one copy.
      - the write paths met; setup -0.342 ns on 34 endpoints (read data
        ``core_rdata[10]``, the zone decode ``zone_waiting[6]``, four
        ``trip_event``, clock gates' enables), hold +0.061 ns at the fast
-       corner; 1,424 new, 734 rewired and 9,114 rerouted nets; not taken
-       further in this session
+       corner; 1,424 new, 734 rewired and 9,114 rerouted nets
+   * - 35
+     - (commit ``250d522``) as round 30, and a held net whose setup slack
+       the new loads take under 0.3 ns, on the placement's estimates with
+       the new cells where they stand, feeds them through a buffer at its
+       driver
+     - the estimates found no such net beyond the 22 that the old rule taps
+       (the write data's loss appears only with the routed wires); stopped
+       after the edit
+
+The layouts that keep the copies' inputs off the trunk fail on held nets
+that the ECO's new loads or the router's detours lengthen (the write data
+bus, the read multiplexer's gates, the zone decode). The repair changed none
+of their cells, even where they were left free (round 31), and at misses
+of 0.86 to 0.98 ns, over a tenth of the period, it took no buffering step,
+where round 27's came at a miss of 0.763 ns (rounds 29 to 33). A next
+step would place the new logic that reads such nets near their drivers
+rather than at the centre of all its pins, so that the long wire lies on the
+new path, and would judge the taps on routed rather than estimated wires.
 
 Round 27's edit again: ``make eco`` at commit ``c77b75c``, whose flow files
 equal those of ``4940942`` and ``308c3de``, on eight threads from the edit on
