@@ -677,7 +677,7 @@ of it in the clock; the drop follows the power. The clock-pin slew grows by
 2.4 ps on a leaf of release 1.1 whose pins and wires did not change; whether
 its gate's input or its neighbours' wires moved it was not traced.
 
-Rounds 29 to 34
+Rounds 29 to 35
 ---------------
 
 A session after the release run looked for the causes of the two misses on
