@@ -17,8 +17,9 @@ ECO's own goals, 13,212 nets rerouted against a bound of 8,500 (run record
 *Release 1.2*, Result of round 27); it is not signed off, so the tables
 below give release 1.1's figures, and those of clock arrival, slack and
 power give release 1.2's beside them, from the runs on that layout. The
-ECO's 64 new flops join existing scan chains and clock leaves, so the chain
-lengths and clock counts below are release 1.1's. The ECO keeps release 1.1's outline, pins,
+ECO's 64 new flops join existing scan chains and clock leaves: the section
+*Scan* gives both releases' chains, and the clock counts below are release
+1.1's. The ECO keeps release 1.1's outline, pins,
 pin order, feed pins, grid, macros and the place of each of its cells: it removes
 140 cells and adds 2,252, among them 64 flops, 2 new leaf clock gates, 11
 copies of leaf gates and 16 of leaf buffers beside new flops, and it routes
@@ -770,6 +771,42 @@ of a synchroniser.
    * - 31
      - ``reg_clk``
      - 89
+
+.. list-table:: Release 1.2: chains of the ECO's layout of ``308c3de``
+   (``make check-scan`` in its ``make signoff``, run record *Release 1.2*,
+   Result of round 27)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0, 7
+     - ``clk``
+     - 616
+   * - 1 to 3, 5, 6, 10, 12, 13, 19 to 21, 26, 28, 30
+     - ``clk``
+     - 617
+   * - 8, 14, 22, 23
+     - ``clk``
+     - 618
+   * - 4, 9, 15, 24, 27, 29
+     - ``clk``
+     - 619
+   * - 11, 18, 25
+     - ``clk``
+     - 620
+   * - 17
+     - ``clk``
+     - 633
+   * - 16
+     - ``clk``
+     - 640
+   * - 31
+     - ``reg_clk``
+     - 89
+
+Release 1.2's 64 new flops join existing chains, 22 of them chain 16 and
+16 chain 17, so a full load of its longest chain takes 640 shifts (25.6 us).
 
 In shift, ``scan_mode`` and ``scan_en`` are held at 1 and both clocks run at
 25 MHz (40 ns) on their own pins. That opens every clock gate, holds the
