@@ -145,40 +145,10 @@ dict for {name slew} $over {
   }
 }
 
-# A gate's copy whose clock input the edit put on a net above the leaf level
-# takes it through a buffer beside that net's driver, so that the net, which
-# feeds a branch of the tree, grows by one input and a short stub alone. On
-# the layout of commit 308c3de, eco_clock_copy_26's input 84 um along
-# clknet_2_1__f_clk delayed that branch by 0.31 ns at the fast corner: the
-# fire interface's registers then lay 0.403 ns apart at the slow corner, and
-# the route's repair added most of its 830 hold buffers (run record Release
-# 1.2, rounds 29 to 35).
-set isolated 0
-foreach inst [$block getInsts] {
-  if {![string match eco_clock_copy_* [$inst getName]] || [string match eco_clock_copy_fix_* [$inst getName]]} continue
-  if {![is_gate $inst]} continue
-  set input_net [[clock_input $inst] getNet]
-  set source [driver_of $input_net]
-  if {$source eq "" || [string match clkbuf_leaf_* [$source getName]] || [string match eco_clock_copy_* [$source getName]]} continue
-  incr isolated
-  set buffer [odb::dbInst_create $block [$::db findMaster sg13g2_buf_4] "eco_clock_isolate_$isolated"]
-  set buffer_net [odb::dbNet_create $block "eco_clock_isolate_net_$isolated"]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm X] connect $buffer_net
-  [clock_input $inst] disconnect
-  [clock_input $inst] connect $buffer_net
-  $buffer setLocation {*}[$source getLocation]
-  $buffer setPlacementStatus PLACED
-  foreach item [list $input_net $buffer_net] { dict set changed [$item getName] $item }
-  puts "clock fix: [$inst getName]'s input on [$input_net getName] (driver [$source getName]) through [$buffer getName] beside that driver"
-}
-
 # the copies take free sites beside their registers; every other cell stays
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_clock_copy_fix_* [$inst getName]]
-      && ![string match eco_clock_isolate_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_clock_copy_fix_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -28,8 +28,6 @@ def main():
     added_gates = sorted(name for name, master in eco.items() if name not in start and "slgcp" in master)
     added_leaves = sorted(name for name, master in eco.items()
                           if name not in start and name.startswith("eco_clock_copy_") and "slgcp" not in master)
-    added_isolation = sorted(name for name, master in eco.items()
-                             if name not in start and name.startswith("eco_clock_isolate_"))
 
     def strings(names):
         return "".join('  "%s",\n' % name for name in names)
@@ -47,9 +45,6 @@ def main():
         file.write(strings(added_gates))
         file.write("  # copies of leaf buffers beside new registers that no leaf near them has room for\n")
         file.write(strings(added_leaves))
-        if added_isolation:
-            file.write("  # buffers beside a trunk driver that take a gate copy's clock input off the trunk\n")
-            file.write(strings(added_isolation))
         file.write("  # cells of the changed registers' old cones, which drive nothing after the edit\n")
         file.write(strings(removed))
         file.write("]\n")
@@ -57,8 +52,8 @@ def main():
                    'the new flops join existing clock leaves, or copies of leaf gates and buffers where the leaves '
                    'near them are full, and scan chains; the old cones of the changed registers and macro pins '
                    'are removed"\n')
-    print("frozen: %d removed, %d flops, %d gates, %d leaf buffers and %d isolating buffers added"
-          % (len(removed), len(added_flops), len(added_gates), len(added_leaves), len(added_isolation)))
+    print("frozen: %d removed, %d flops, %d gates and %d leaf buffers added"
+          % (len(removed), len(added_flops), len(added_gates), len(added_leaves)))
 
 
 if __name__ == "__main__":
