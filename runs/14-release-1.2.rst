@@ -677,13 +677,13 @@ of it in the clock; the drop follows the power. The clock-pin slew grows by
 2.4 ps on a leaf of release 1.1 whose pins and wires did not change; whether
 its gate's input or its neighbours' wires moved it was not traced.
 
-Rounds 29 to 35
+Rounds 29 to 36
 ---------------
 
 A session after the release run looked for the causes of the two misses on
 round 27's layout, the nets-rerouted goal and the port-register check, and
-tried fixes in the ECO's scripts. None of its layouts met setup, so round
-27's layout (commit ``308c3de``) stands; every script change below was taken
+tried fixes in the ECO's scripts. None of its layouts both closed its route
+and met setup, so round 27's layout (commit ``308c3de``) stands; every script change below was taken
 out again, and the flow's files at the end of the session equal those of
 commit ``4940942``. Figures are the flow's final report at the slow corner
 unless named otherwise; counts of nets are made by comparing each net's
@@ -782,6 +782,16 @@ miss and most of the hold buffers thus come from that one copy.
      - the estimates found no such net beyond the 22 that the old rule taps
        (the write data's loss appears only with the routed wires); stopped
        after the edit
+   * - 36
+     - (commit ``3c4df03``) round 27's routed layout, and in the clock fix a
+       gate copy whose clock input sits above the leaf level takes it
+       through a buffer beside the trunk net's driver
+       (``eco_clock_isolate_1`` beside ``clkbuf_2_1__f_clk``, for
+       ``eco_clock_copy_26``)
+     - the clock stage's route left each of its 8 changed nets open at one
+       pin (from 2,437 to 3,784 um in x, 444 to 671 um in y), and four more
+       calls on them did not mend it ("the call before gave up on the same
+       cells, pins and layers"); the final report stopped on the opens
 
 The layouts that keep the copies' inputs off the trunk fail on held nets
 that the ECO's new loads or the router's detours lengthen (the write data
