@@ -109,7 +109,12 @@ source $::env(ECO_EDITS)
 # The pins that a cell drives count three times, so that a cone gathers at the
 # register or macro pin that it feeds. Nets of more than sixteen pins, such as
 # the slot count, and the outputs of the new registers, which reach across the
-# block (TRIP_LIMIT, TRIP, silent), do not count.
+# block (TRIP_LIMIT, TRIP, silent), do not count. The held cells whose nets a
+# new cell reads count four times more, so that the long wires lie on the new
+# nets and not on held ones: at the centre of all pins, TRIP_LIMIT's write
+# mux stood about 1 mm from the write data register it reads, and the trip
+# comparisons 600 to 900 um from the zone sums (rounds 30 to 34 of the run
+# record).
 proc centre {inst} {
   set x 0.0
   set y 0.0
@@ -124,10 +129,14 @@ proc centre {inst} {
     foreach other $others {
       set peer [$other getInst]
       if {$peer eq $inst || ![$peer isPlaced]} continue
+      set scale $factor
+      if {![$iterm isOutputSignal] && [$other isOutputSignal] && ![dict exists $::created_names [$peer getName]]} {
+        set scale [expr {4.0 * $factor}]
+      }
       set box [$peer getBBox]
-      set x [expr {$x + $factor * ([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {$y + $factor * ([$box yMin] + [$box yMax]) / 2}]
-      set weight [expr {$weight + $factor}]
+      set x [expr {$x + $scale * ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + $scale * ([$box yMin] + [$box yMax]) / 2}]
+      set weight [expr {$weight + $scale}]
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
@@ -496,10 +505,17 @@ proc input_pin {inst} { expr {[is_gate $inst] ? "CLK" : "A"} }
 
 # A copy of a leaf gate or leaf buffer beside a register: the same inputs,
 # with its clock input on the net with room whose driver is nearest, among the
-# nets at every level of the buffer tree that feeds the driver's peers (the
-# other gates of the same clock, or the other leaves of the same clock). A copy
-# is made of the layout's own gates and buffers only, and its clock input
-# takes no copy in turn; where no net has room for it, no copy is made.
+# nets of the buffer tree that feeds the driver's peers (the other gates of the
+# same clock, or the other leaves of the same clock) at the level of the
+# driver's own input or below it: leaf nets for a gate, and for a leaf buffer
+# also the leaf nets under the nets that feed leaf buffers. A copy is made of
+# the layout's own gates and buffers only, and its clock input takes no copy in
+# turn; where no net has room for it, no copy is made. A net above the
+# driver's level feeds a whole branch of the tree: in round 27 of the run
+# record, a gate's copy whose input took clknet_2_1__f_clk, 84 um away, delayed
+# that branch by 0.31 ns at the fast corner, which took 379 registers under the
+# hold margin (the route's repair added 719 hold buffers for them) and put the
+# fire interface's registers 0.403 ns apart.
 set ::copies 0
 set ::copied {}
 set ::origin {}
@@ -535,18 +551,22 @@ proc copy_driver {driver inst names} {
     foreach name [tree_nets [[$peer findITerm [input_pin $peer]] getNet]] { dict set inputs $name 1 }
   }
   set level {}
+  set below {}
   foreach name [dict keys $inputs] {
     set net [$::block findNet $name]
+    set source [driver_of $net]
+    set leaf [expr {$source ne "" && [string match clkbuf_leaf_* [$source getName]]}]
     if {[is_gate $driver]} {
-      set source [driver_of $net]
-      if {$source ne "" && [string match clkbuf_leaf_* [$source getName]]} { lappend level $name }
+      if {$leaf} { lappend level $name }
     } else {
       foreach iterm [$net getITerms] {
         if {[string match clkbuf_leaf_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} { lappend level $name; break }
       }
+      if {$leaf && [lsearch -exact $level $name] < 0} { lappend below $name }
     }
   }
-  set candidates [concat [ranked $inst $level] [ranked $inst [dict keys $inputs]]]
+  set candidates [concat [ranked $inst $level] [ranked $inst [concat $level $below]]]
+  if {![llength $candidates]} { set candidates [ranked $inst [dict keys $inputs]] }
   if {![llength $candidates]} { return "" }
   incr ::copies
   # a copy of a leaf buffer is at least of the fourth size, since its leaf's
@@ -566,7 +586,8 @@ proc copy_driver {driver inst names} {
   dict lappend ::copied [$driver getName] $net
   place_at $copy [$inst getLocation]
   # its input on the nearest net whose slew it keeps within bounds, at the
-  # driver's level first and within 100 um; else on the nearest at any level
+  # driver's level first and within 100 um; else on the nearest, at that
+  # level or below
   set input ""
   foreach entry $candidates {
     lassign $entry name distance
