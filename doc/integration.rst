@@ -12,23 +12,23 @@ needs to place, connect, clock, test and power the block.
 
 Release 1.2 adds a thermal trip (section *Thermal trip*) to release 1.1's
 routed layout by an ECO (``make eco``). Its layout, that of commit
-``308c3de``, passes 29 checks of its whole sign-off and fails one of the
-ECO's own goals, 13,212 nets rerouted against a bound of 8,500 (run record
-*Release 1.2*, Result of round 27); it is not signed off, so the tables
-below give release 1.1's figures, and those of clock arrival, slack and
-power give release 1.2's beside them, from the runs on that layout. The
-ECO's 64 new flops join existing scan chains and clock leaves: the section
-*Scan* gives both releases' chains, and the clock counts below are release
-1.1's. The ECO keeps release 1.1's outline, pins,
-pin order, feed pins, grid, macros and the place of each of its cells: it removes
-140 cells and adds 2,252, among them 64 flops, 2 new leaf clock gates, 11
-copies of leaf gates and 16 of leaf buffers beside new flops, and it routes
-13,212 nets again. On that layout, ``make check-views`` passes, and ``make
-workloads`` gives 11.10, 80.14 and 152.50 mW for idle, half-bar and full
-load, with a static drop at full load of 0.482% on VDD and 0.579% on VSS
-(against release 1.1's 10.68, 79.12 and 150.75 mW, 0.479% and 0.575%);
-setup slack is +0.125 ns and hold +0.063 ns in every mode, and the
-clock-pin slew 144.1 ps at the typical corner.
+``96f90ba``, passes 29 checks of its whole sign-off and every check of the
+project's own, and fails one of the ECO's own goals, 11,902 nets rerouted
+against a bound of 8,500 (run record *Release 1.2*, Result of round 37); it
+is not signed off, so the tables below give release 1.1's figures, and
+those of clock arrival, slack, power and scan chains give release 1.2's
+beside them, from the runs on that layout. The clock counts below are
+release 1.1's. The ECO keeps release 1.1's outline, pins, pin order, feed
+pins, grid, macros and the place of each of its cells: it removes 144 cells
+and adds 1,774, among them 64 flops, 2 new leaf clock gates, 11 copies of
+leaf gates and 16 of leaf buffers beside new flops, and it routes 11,902
+nets again. On that layout ``make workloads`` gives 11.13, 80.04 and 152.30
+mW for idle, half-bar and full load, with a static drop at full load of
+0.482% on VDD and 0.578% on VSS (against release 1.1's 10.68, 79.12 and
+150.75 mW, 0.479% and 0.575%); setup slack is +0.139 ns and hold +0.070 ns
+in every mode, and the clock-pin slew 143.4 ps at the typical corner.
+On that layout ``make views`` and ``make check-views`` pass (0 failed; the
+timing models' port paths lie within 7.6 ps of flat timing).
 
 Each table of figures from a run names that run. Layout figures are taken
 from the layout of commit ``17c1896`` (release 1.1) and timing figures from
@@ -372,9 +372,9 @@ clock-pin slew reaches 141.7 ps at the typical corner (sign-off's limit
      - 0.221
      - 0.006
 
-.. list-table:: Release 1.2: the same on the ECO's layout of ``308c3de`` (check
+.. list-table:: Release 1.2: the same on the ECO's layout of ``96f90ba`` (check
    ``clocks`` of its whole sign-off, run record *Release 1.2*, Result of round
-   27)
+   37)
    :header-rows: 1
 
    * - corner
@@ -383,26 +383,24 @@ clock-pin slew reaches 141.7 ps at the typical corner (sign-off's limit
      - ``reg_clk`` mean
      - ``reg_clk`` port register off the mean
    * - slow
-     - 3.005
-     - 0.409
+     - 2.981
+     - 0.263
      - 0.493
      - 0.009
    * - typical
-     - 1.898
-     - 0.328
+     - 1.878
+     - 0.173
      - 0.318
      - 0.006
    * - fast
-     - 1.262
-     - 0.277
+     - 1.244
+     - 0.118
      - 0.222
      - 0.006
 
-In release 1.2 the farthest port register is ``g_pair[1].u_build1.fire_word[12]``
-at every corner: its branch of the tree takes an edit's copy of a clock gate
-on a trunk net, which the project's port-register check fails at the slow
-corner (0.403 ns against 0.300 on its own run), while the sign-off's port
-skew check passes (at most 0.5 ns in func and mbist).
+In release 1.2 the port registers farthest from the mean are early ones of
+``g_pair[2].u_width1``, and the project's port-register check passes (0.230
+ns at the slow corner, at most 0.300).
 
 .. list-table:: Insertion delay and skew at the register clock pins in ns,
    macros and clock gates left out (flow's final report ``6_clock.rpt`` of
@@ -677,9 +675,9 @@ recovery and removal are not timed there.
      - not timed
      - not timed
 
-.. list-table:: Release 1.2: the same on the ECO's layout of ``308c3de`` (check
+.. list-table:: Release 1.2: the same on the ECO's layout of ``96f90ba`` (check
    ``slack`` of its whole sign-off, run record *Release 1.2*, Result of round
-   27)
+   37)
    :header-rows: 1
 
    * - mode
@@ -690,44 +688,44 @@ recovery and removal are not timed there.
      - removal
    * - func, mbist
      - slow
-     - +0.125
-     - +0.113
-     - +0.401
+     - +0.139
+     - +0.102
+     - +0.368
      - +0.369
    * - func, mbist
      - typical
-     - +1.699
-     - +0.137
-     - +2.719
+     - +1.959
+     - +0.090
+     - +2.748
      - +0.198
    * - func, mbist
      - fast
-     - +2.272
-     - +0.063
-     - +3.329
+     - +2.493
+     - +0.070
+     - +3.351
      - +0.110
    * - shift
      - slow
-     - +4.859
-     - +0.198
+     - +4.957
+     - +0.102
      - not timed
      - not timed
    * - shift
      - typical
-     - +5.986
-     - +0.137
+     - +6.217
+     - +0.090
      - not timed
      - not timed
    * - shift
      - fast
-     - +6.628
-     - +0.063
+     - +6.833
+     - +0.073
      - not timed
      - not timed
 
 In release 1.2 the worst setup at the slow corner is
-``g_pair[1].u_width0.zone_waiting[0]`` (from ``stream_valid``), and in shift
-the path from the new read mask (``u_reg_port.core_trip``) into
+``g_pair[3].g_two_lanes.u_lane0.write_data[30]`` (from ``sum_index[1]``), and
+in shift the path from the new read mask (``u_reg_port.core_trip``) into
 ``reg_rdata``.
 
 Timing model
@@ -772,9 +770,9 @@ of a synchroniser.
      - ``reg_clk``
      - 89
 
-.. list-table:: Release 1.2: chains of the ECO's layout of ``308c3de``
+.. list-table:: Release 1.2: chains of the ECO's layout of ``96f90ba``
    (``make check-scan`` in its ``make signoff``, run record *Release 1.2*,
-   Result of round 27)
+   Result of round 37)
    :header-rows: 1
 
    * - chains
@@ -789,10 +787,10 @@ of a synchroniser.
    * - 8, 14, 22, 23
      - ``clk``
      - 618
-   * - 4, 9, 15, 24, 27, 29
+   * - 4, 9, 24, 27, 29
      - ``clk``
      - 619
-   * - 11, 18, 25
+   * - 11, 15, 18, 25
      - ``clk``
      - 620
    * - 17
@@ -800,13 +798,13 @@ of a synchroniser.
      - 633
    * - 16
      - ``clk``
-     - 640
+     - 639
    * - 31
      - ``reg_clk``
      - 89
 
-Release 1.2's 64 new flops join existing chains, 22 of them chain 16 and
-16 chain 17, so a full load of its longest chain takes 640 shifts (25.6 us).
+Release 1.2's 64 new flops join existing chains, 21 of them chain 16 and
+16 chain 17, so a full load of its longest chain takes 639 shifts (25.6 us).
 
 In shift, ``scan_mode`` and ``scan_en`` are held at 1 and both clocks run at
 25 MHz (40 ns) on their own pins. That opens every clock gate, holds the
@@ -932,8 +930,8 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
      - 0.598
      - 0.719
 
-.. list-table:: Release 1.2: the same on the ECO's layout of ``308c3de`` (``make
-   workloads``, run record *Release 1.2*, Result of round 27)
+.. list-table:: Release 1.2: the same on the ECO's layout of ``96f90ba`` (``make
+   workloads``, run record *Release 1.2*, Result of round 37)
    :header-rows: 1
 
    * - workload
@@ -946,36 +944,38 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
      - VDD at 1.25 x
      - VSS at 1.25 x
    * - idle
-     - 11.10
-     - 11.06
-     - 5.61
+     - 11.13
+     - 11.09
+     - 5.62
      - 0.04
-     - 0.074 (0.888 mV)
-     - 0.069 (0.831 mV)
-     - 0.092
-     - 0.087
+     - 0.074 (0.889 mV)
+     - 0.071 (0.853 mV)
+     - 0.093
+     - 0.089
    * - half-bar
-     - 80.14
-     - 52.92
+     - 80.04
+     - 52.82
      - 18.87
      - 27.22
-     - 0.350 (4.2 mV)
+     - 0.349 (4.19 mV)
      - 0.411 (4.93 mV)
      - 0.437
-     - 0.514
+     - 0.513
    * - full load
-     - 152.50
-     - 98.10
-     - 33.30
+     - 152.30
+     - 97.90
+     - 33.28
      - 54.41
-     - 0.482 (5.79 mV)
-     - 0.579 (6.95 mV)
-     - 0.603
-     - 0.724
+     - 0.482 (5.78 mV)
+     - 0.578 (6.94 mV)
+     - 0.602
+     - 0.723
 
-Release 1.2 draws 1.75 mW more at full load, 0.34 mW of it in the clock,
-with the ECO's 2,252 cells and 64 flops; its project power check reads idle
-at 11.4% and half-bar at 54.1% of full load (run record *Release 1.2*).
+Release 1.2 draws 1.55 mW more at full load, 0.32 mW of it in the clock,
+with the ECO's 1,774 cells and 64 flops; the runs took 15, 16 and 19 minutes
+on four cores. The project's power check (``make check-power`` in ``make
+signoff``) reads idle at 11.4% and half-bar at 54.1% of full load on its
+own runs of the ECO's netlist, with every pin but 18 of 483,072 annotated.
 
 Clock is the part of the cells' power in the clock tree and the clock gates.
 Against full load, idle draws 11.0% and half-bar 53.9% of the standard-cell

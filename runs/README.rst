@@ -204,3 +204,14 @@ specification's uncertainty. Area is the cell area without macros.
      - -
      - 0
      - -
+   * - ``14-release-1.2.rst``
+     - ``96f90ba`` (ECO on ``17c1896``'s layout, round 37)
+     - release 1.2: copies' clock inputs off the trunk, new logic beside the
+       held drivers it reads; whole sign-off fails only on the nets-rerouted
+       goal (11,902 of 8,500), 29 checks pass; every own check passes
+     - +0.139
+     - 0
+     - +0.070
+     - -
+     - 0
+     - 2.378

@@ -18,16 +18,16 @@ fseq,wire_length_um,1.03505e+07
 fseq-eco,bench_column_cycles,4352
 fseq-eco,bench_sustained_end_ns,905432
 fseq-eco,bench_sustained_start_ns,557272
-fseq-eco,cell_area_um2,2.38528e+06
+fseq-eco,cell_area_um2,2.37821e+06
 fseq-eco,core_area_um2,5.69078e+06
 fseq-eco,die_area_um2,5.82364e+06
 fseq-eco,excepted_endpoints,484
 fseq-eco,exceptions,11
-fseq-eco,hold_slack_ns,0.062756
+fseq-eco,hold_slack_ns,0.070062
 fseq-eco,max_delays_ns,8
 fseq-eco,period_ns,8
-fseq-eco,power_mw,152.503
-fseq-eco,setup_slack_ns,0.124534
+fseq-eco,power_mw,152.303
+fseq-eco,setup_slack_ns,0.139482
 fseq-eco,synth_cells,109161
 fseq-eco,timed_endpoints,163780
-fseq-eco,wire_length_um,1.07844e+07
+fseq-eco,wire_length_um,1.07441e+07
