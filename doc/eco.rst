@@ -111,7 +111,10 @@ the fourth size) stands beside the flop. Its clock input joins the nearest
 net with room of the buffer tree that feeds the driver's peers, at the level
 of the driver's own input where one lies within 100 um (a leaf net for a
 gate, a net that feeds leaf buffers for a leaf buffer), so that its clock
-arrives as the driver's does; a copy's input takes no copy in turn. The layout of commit
+arrives as the driver's does; else the nearest at that level or below, never
+a net above it, which feeds a whole branch of the tree (in round 27 of the
+run record a gate's copy on a trunk net delayed a branch by 0.31 ns at the
+fast corner). A copy's input takes no copy in turn. The layout of commit
 ``0135cff``, which hung each flop on the leaf of a register beside which it
 was first put, and which the legaliser then moved up to 415 um away in the
 crowded centre, had clock-pin slews up to 1,095 ps and two leaves of 13 and 9
@@ -164,7 +167,9 @@ Method
    alike, makes it a scan flop after that register in its chain with its
    reset, and removes the cells that drive nothing.
 4. place: with every other cell locked, the placer spreads the new logic
-   from the centre of the pins that it drives and reads, then legalises it;
+   from the centre of the pins that it drives and reads, the held drivers of
+   the nets that it reads weighing four times more, so that long wires lie
+   on new nets rather than on held ones, then legalises it;
    each new flop and gate then joins its clock net as above, and the copies
    of leaf drivers take their sites.
 5. repair: slew, capacitance and fanout of the new and reloaded nets, and
@@ -226,4 +231,7 @@ The layout of commit ``70d4dc2`` added 2,251 cells, removed 140, resized and
 moved none, and rerouted 13,117 nets, over the goal: the estimate counted
 the ECO's own nets, not the nets of the start that the router moves to make
 room for them in the crowded centre (run record *Release 1.2*, Result of
-round 21).
+round 21). The layout of commit ``96f90ba`` (round 37) added 1,774 cells,
+removed 144, resized and moved none, and rerouted 11,902 nets, still over
+the goal: on round 27's layout, 7,985 of the 9,443 rerouted nets of the start
+lie within spacing of the ECO's own new wires and cells (Rounds 29 to 37).
