@@ -1,5 +1,5 @@
 Release 1.2: thermal trip as a functional ECO
-============================================
+=============================================
 
 Release 1.2 adds the thermal trip of the specification (section Thermal
 trip) to release 1.1 by an engineering change on release 1.1's routed layout.
