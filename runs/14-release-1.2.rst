@@ -881,7 +881,7 @@ release run (``--release``) was not made on this layout; on round 27's it
 failed only on the same goal (above).
 
 CI's part of the ECO with round 37's edit ran in a fresh clone of commit
-``f45f41d`` with release 1.1's routed stages copied in (``make eco-ci``, whose
+``96f90ba`` (whose flow files equal the last commit's) with release 1.1's routed stages copied in (``make eco-ci``, whose
 ECO starts from the routed database, on four threads): 25.3 minutes; its
 repair followed the same rounds as ``make eco`` (+0.464 ns at the end of its
 hold pass), the route check passes (router DRC 0) and the equivalence run is
