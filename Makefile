@@ -32,7 +32,7 @@ all: place picture check
 
 synth:
 	$(call stage,synth,$(RTL) $(CONSTRAINTS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(BUILD)/synth/synth.v,\
-	  $(SYNTHESIS) $(TOP) $(BUILD)/synth constraints/func.sdc $(THREADS) $(RTL) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; false; })
+	  $(SYNTHESIS) $(TOP) $(BUILD)/synth constraints/synthesis.sdc $(THREADS) $(RTL) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; false; })
 
 floorplan: synth
 	$(call stage,floorplan,$(KEYS)/synth $(CONSTRAINTS) $(FLOW_CONFIG) flow/floorplan.tcl flow/macros.tcl flow/scan_replace.tcl \
@@ -93,23 +93,24 @@ check-case:
 clean:
 	rm -rf $(BUILD)/*
 
-# Release 1.2 is release 1.1's layout with the ECO of eco/ (make eco), and
-# the checks below read it. LAYOUT_VARIANT=base SIGNOFF_CONFIG=signoff/fseq.toml
-# reads release 1.1's own layout (make signoff-release-1.1).
-LAYOUT_VARIANT ?= eco
-SIGNOFF_CONFIG ?= signoff/fseq-eco.toml
-ifeq ($(LAYOUT_VARIANT),eco)
-LAYOUT_DONE = eco
-DESIGN_RTL = $(ECO_RTL)
-DESIGN_SYNTH = $(ECO)/synth
-CHECKS_SYNTH = $(ECO)/synth/synth.v
-BENCH_DIR = $(ECO_SOURCES)
-LAYOUT_CHECKS = check-eco-frozen
-else
+# The testbench and reference model stay as locked; the release's patches
+# apply to copies, which the sign-off's bench and the checks read.
+SOURCES = $(BUILD)/src
+SOURCE_PATCHES = bench/model.patch bench/tb.patch
+LAYOUT_VARIANT ?= base
+SIGNOFF_CONFIG ?= signoff/fseq.toml
 LAYOUT_DONE = final
 DESIGN_RTL = $(RTL)
 DESIGN_SYNTH = $(BUILD)/synth
-endif
+BENCH_DIR = $(SOURCES)
+
+.PHONY: sources
+
+sources:
+	$(call stage,sources,$(RTL) model/*.sv tb/*.sv $(SOURCE_PATCHES),$(SOURCES)/tb/fseq_tb.sv,\
+	  rm -rf $(SOURCES) && mkdir -p $(SOURCES) && cp -r rtl model tb $(SOURCES)/ && \
+	  for patch in $(SOURCE_PATCHES); do patch -d $(SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done)
+
 LAYOUT = $(BUILD)/results/ihp-sg13g2/$(TOP)/$(LAYOUT_VARIANT)
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 ROUTE_CHECKS = $(BUILD)/route_checks_$(LAYOUT_VARIANT)
@@ -129,26 +130,18 @@ define steps
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: ci signoff signoff-release-1.1 signoff-sources signoff-full route-reports check-route check-route-case equivalence equivalence-final \
+.PHONY: ci signoff signoff-sources signoff-full route-reports check-route check-route-case equivalence equivalence-final \
   equivalence-case early feed-points check-feed-points
 
 # The flow's steps run once, in order, and the checks after them read what they
 # built.
-# CI routes release 1.1's layout and applies the ECO to the routed database.
 ci:
-	$(call steps,signoff-sources route check-route-case early check check-case check-feed-points eco-ci)
+	$(call steps,signoff-sources route check-route check-route-case equivalence early check check-case check-feed-points)
 
-eco-ci:
-	$(MAKE) --no-print-directory eco-close ECO_FROM=route
-	$(call steps,check-route equivalence)
-
-signoff: $(LAYOUT_DONE)
+signoff: sources $(LAYOUT_DONE)
 	$(call steps,signoff-full check-route equivalence-final check check-feed-points $(LAYOUT_CHECKS) $(CHECKS_TARGETS) $(CHECKS_CASES))
 
-signoff-release-1.1:
-	$(MAKE) --no-print-directory signoff LAYOUT_VARIANT=base SIGNOFF_CONFIG=signoff/fseq.toml
-
-signoff-sources: $(if $(filter eco,$(LAYOUT_VARIANT)),eco-sources)
+signoff-sources: sources
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 signoff-full:
@@ -205,11 +198,8 @@ check-feed-points:
 	@diff signoff/fseq.sources.toml $(BUILD)/fseq.sources.toml \
 	  || { echo "signoff/fseq.sources.toml differs from the layout's pins: run make feed-points"; false; }
 
-# The ECO's variables come first: the checks' rules name the patched bench
-# (BENCH_DIR) among their inputs, which make expands as it reads them. Read
-# after them, the power check's activity rule named files under / and was
-# never run, so that its check read activity from an older netlist.
-include eco/eco.mk
+# The checks' rules name the patched bench (BENCH_DIR) among their inputs,
+# which make expands as it reads them, so it is set above.
 # the project's own checks of the final layout
 include scripts/checks.mk
 include scripts/views.mk

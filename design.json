@@ -24,16 +24,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8, "target_ns": 8},
-    {"port": "reg_clk", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 8,
+      "target_ns": 8
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fseq_tb",
-    "files": ["model/fseq_model_pkg.sv", "model/fseq_model.sv", "tb/fseq_tb.sv"],
+    "files": [
+      "build/pnr/src/model/fseq_model_pkg.sv",
+      "build/pnr/src/model/fseq_model.sv",
+      "build/pnr/src/tb/fseq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -49,14 +69,29 @@
       "+test=bist",
       "+test=underrun",
       "+test=pages",
-      "+test=latency"
+      "+test=latency",
+      "+test=trip-all"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/fseq_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "model": "build/pnr/src/model/fseq_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_column_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_column_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

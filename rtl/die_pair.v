@@ -55,6 +55,9 @@ module die_pair #(
   input  wire [215:0] knots,
   input  wire [5:0]   sensor_zone,
   input  wire [31:0]  residual,
+  input  wire [15:0]  trip_limit,
+  input  wire [1:0]   trip,
+  output wire [1:0]   trip_event,
 
   // sensor residuals
   output wire [31:0]  sensor_mean,
@@ -271,6 +274,7 @@ module die_pair #(
   wire [215:0] widths1;
   wire [215:0] w_next0;
   wire [215:0] w_next1;
+  wire [1:0]   silent;
 
   fire_pulse #(
     .LANES(LANES)
@@ -281,8 +285,10 @@ module die_pair #(
     .map_live(map_live[0]),
     .w_next(w_next0),
     .fire_word(fire_word0),
+    .trip(trip[0]),
     .widths(widths0),
-    .fire_line(fire_line[7:0])
+    .fire_line(fire_line[7:0]),
+    .silent(silent[0])
   );
 
   fire_pulse #(
@@ -294,8 +300,10 @@ module die_pair #(
     .map_live(map_live[1]),
     .w_next(w_next1),
     .fire_word(fire_word1),
+    .trip(trip[1]),
     .widths(widths1),
-    .fire_line(fire_line[15:8])
+    .fire_line(fire_line[15:8]),
+    .silent(silent[1])
   );
 
   // node drops and zone heat
@@ -371,6 +379,7 @@ module die_pair #(
         .residual(residual[15:0]),
         .drop(drop0),
         .heat_width(heat_width0),
+        .silent(silent[0]),
         .a_me(a_me[0]),
         .a_addr(a_addr[7:0]),
         .a_rdata(a_rdata[31:0]),
@@ -406,6 +415,7 @@ module die_pair #(
         .residual(residual[31:16]),
         .drop(drop1),
         .heat_width(heat_width1),
+        .silent(silent[1]),
         .a_me(a_me[1]),
         .a_addr(a_addr[15:8]),
         .a_rdata(a_rdata[63:32]),
@@ -450,6 +460,7 @@ module die_pair #(
         .residual(residual),
         .drop({drop1, drop0}),
         .heat_width({heat_width1, heat_width0}),
+        .silent(silent),
         .a_me(a_me),
         .a_addr(a_addr),
         .a_rdata(a_rdata),
@@ -528,9 +539,11 @@ module die_pair #(
     .droop(droop),
     .knots(knots),
     .sensor_zone(sensor_zone[2:0]),
+    .trip_limit(trip_limit),
     .w_next(w_next0),
     .sensor_mean(sensor_mean[15:0]),
-    .step_done(step_done[0])
+    .step_done(step_done[0]),
+    .trip_event(trip_event[0])
   );
 
   pulse_width #(
@@ -549,9 +562,11 @@ module die_pair #(
     .droop(droop),
     .knots(knots),
     .sensor_zone(sensor_zone[5:3]),
+    .trip_limit(trip_limit),
     .w_next(w_next1),
     .sensor_mean(sensor_mean[31:16]),
-    .step_done(step_done[1])
+    .step_done(step_done[1]),
+    .trip_event(trip_event[1])
   );
 
 endmodule

@@ -8,9 +8,11 @@ module fire_pulse #(
   input  wire         map_live,
   input  wire [215:0] w_next,
   input  wire [127:0] fire_word,
+  input  wire         trip,
 
   output wire [215:0] widths,
-  output reg  [7:0]   fire_line
+  output reg  [7:0]   fire_line,
+  output reg          silent
 );
 
   localparam integer SLOT = 2048 / LANES + 16;
@@ -29,6 +31,15 @@ module fire_pulse #(
 
   assign widths = width_q;
 
+  // A die tripped in the slot's last cycle applies widths of 0 in the next
+  // slot: its lines stay low, and the bank takes no heat for its nodes.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      silent <= 1'b0;
+    else if ((slot_cycle == LAST) & map_live)
+      silent <= trip;
+  end
+
   // Each line is registered from the cycle that follows, so that it changes
   // on the same edge as the slot cycle it belongs to.
   wire [9:0] cycle_next = slot_cycle + 10'd1;
@@ -44,11 +55,16 @@ module fire_pulse #(
       wire [9:0] pre_end = LEAD + pre;
       wire [9:0] fire_start = pre_end + gap;
       wire [9:0] fire_end = fire_start + fire;
-      wire       zone_fires = |fire_word[16*z +: 16];
       wire       in_pre = (cycle_next >= LEAD) & (cycle_next < pre_end);
       wire       in_fire = (cycle_next >= fire_start) & (cycle_next < fire_end);
 
-      assign line_next[z] = zone_fires & (in_pre | in_fire);
+      wire       zone_fires = |fire_word[16*z +: 16];
+
+      // The release's line logic stays as it was, so that the change reuses
+      // it on the release's layout, and the trip gates its result.
+      (* keep *) wire line_base = zone_fires & (in_pre | in_fire);
+
+      assign line_next[z] = line_base & ~silent;
     end
   endgenerate
 

@@ -63,6 +63,7 @@ module fseq #(
   wire [31:0] acc_wdata;
   wire        acc_done;
   wire [31:0] acc_rdata;
+  wire [15:0] acc_rdata_trip;
 
   reg_port u_reg_port (
     .reg_clk(reg_clk),
@@ -80,7 +81,8 @@ module fseq #(
     .acc_addr(acc_addr),
     .acc_wdata(acc_wdata),
     .acc_done(acc_done),
-    .acc_rdata(acc_rdata)
+    .acc_rdata(acc_rdata),
+    .acc_rdata_trip(acc_rdata_trip)
   );
 
   wire         cmd_init;
@@ -114,6 +116,9 @@ module fseq #(
   wire [15:0]  c_res1;
   wire [31:0]  k1;
   wire [215:0] knots;
+  wire [15:0]  trip_limit;
+  wire [7:0]   trip;
+  wire [7:0]   trip_event;
   wire [3:0]   tab_req;
   wire         tab_we;
   wire [8:0]   tab_addr;
@@ -132,6 +137,7 @@ module fseq #(
     .acc_wdata(acc_wdata),
     .acc_done(acc_done),
     .acc_rdata(acc_rdata),
+    .acc_rdata_trip(acc_rdata_trip),
     .cmd_init(cmd_init),
     .cmd_bist(cmd_bist),
     .cmd_refused(cmd_refused),
@@ -146,6 +152,7 @@ module fseq #(
     .sample(sample),
     .sample_exists(sample_valid),
     .residual(residual),
+    .trip_event(trip_event),
     .die_mask(die_mask),
     .stagger(stagger),
     .sensor_zone(sensor_zone),
@@ -163,6 +170,8 @@ module fseq #(
     .c_res1(c_res1),
     .k1(k1),
     .knots(knots),
+    .trip_limit(trip_limit),
+    .trip(trip),
     .tab_req(tab_req),
     .tab_we(tab_we),
     .tab_addr(tab_addr),
@@ -414,6 +423,9 @@ module fseq #(
         .knots(knots),
         .sensor_zone(sensor_zone[6*j +: 6]),
         .residual(residual[32*j +: 32]),
+        .trip_limit(trip_limit),
+        .trip(trip[2*j +: 2]),
+        .trip_event(trip_event[2*j +: 2]),
         .sensor_mean(sensor_mean[32*j +: 32]),
         .step_done(step_done[2*j +: 2]),
         .fire_data(fire_data[256*j +: 256]),

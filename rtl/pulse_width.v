@@ -14,9 +14,11 @@ module pulse_width #(
     input  wire [7:0]   droop,
     input  wire [215:0] knots,
     input  wire [2:0]   sensor_zone,
+    input  wire [15:0]  trip_limit,
     output wire [215:0] w_next,
     output wire [15:0]  sensor_mean,
-    output wire         step_done
+    output wire         step_done,
+    output reg          trip_event
 );
 
     localparam SLOT = 2048 / LANES + 16;
@@ -58,6 +60,21 @@ module pulse_width #(
             zone_waiting <= (zone_waiting | done_mask) & ~start_mask;
             if (curve_start)
                 next_zone <= next_zone + 3'd1;
+        end
+    end
+
+    // thermal trip
+    // The zone sum holds a finished zone's total for the one cycle after its
+    // last node, so the comparison runs there, off the adder's path.
+    reg trip_check;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trip_check <= 1'b0;
+            trip_event <= 1'b0;
+        end else begin
+            trip_check <= zone_done;
+            trip_event <= trip_check & (zone_sum[20:5] > trip_limit);
         end
     end
 

@@ -10,6 +10,7 @@ module reg_file #(
   input  wire [31:0]  acc_wdata,
   output wire         acc_done,
   output reg  [31:0]  acc_rdata,
+  output reg  [15:0]  acc_rdata_trip,
 
   output reg          cmd_init,
   output reg          cmd_bist,
@@ -26,6 +27,7 @@ module reg_file #(
   input  wire [127:0] sample,
   input  wire [7:0]   sample_exists,
   input  wire [127:0] residual,
+  input  wire [7:0]   trip_event,
 
   output reg  [7:0]   die_mask,
   output wire [23:0]  stagger,
@@ -44,6 +46,8 @@ module reg_file #(
   output reg  [15:0]  c_res1,
   output reg  [31:0]  k1,
   output reg  [215:0] knots,
+  output reg  [15:0]  trip_limit,
+  output reg  [7:0]   trip,
 
   output wire [3:0]   tab_req,
   output wire         tab_we,
@@ -63,6 +67,8 @@ module reg_file #(
   localparam [11:0] ADDR_AMBIENT = 12'h007;
   localparam [11:0] ADDR_CURVE_BASE = 12'h008;
   localparam [11:0] ADDR_DROOP = 12'h009;
+  localparam [11:0] ADDR_TRIP_LIMIT = 12'h00A;
+  localparam [11:0] ADDR_TRIP = 12'h00B;
   localparam [11:0] ADDR_C_SELF0 = 12'h010;
   localparam [11:0] ADDR_C_NBR0 = 12'h011;
   localparam [11:0] ADDR_C_HEAT0 = 12'h012;
@@ -76,7 +82,8 @@ module reg_file #(
   localparam [11:0] ADDR_BIST_RESULT = 12'h030;
 
   localparam [7:0] LANE_COUNT = LANES;
-  localparam [31:0] ID_VALUE = {16'hF5E0, LANE_COUNT, 8'h01};
+  localparam [31:0] ID_VALUE = {16'hF5E0, LANE_COUNT, 8'h02};
+  localparam [31:0] BASE_ID_VALUE = {16'hF5E0, LANE_COUNT, 8'h01};
 
   // decode
   wire       is_table;
@@ -148,6 +155,14 @@ module reg_file #(
     end
   end
 
+  // thermal trip limit
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      trip_limit <= 16'hFFFF;
+    else if (write && acc_addr == ADDR_TRIP_LIMIT)
+      trip_limit <= acc_wdata[15:0];
+  end
+
   // A stagger of 7 acts as 6, and the register reads back as written.
   genvar die;
   generate
@@ -189,6 +204,15 @@ module reg_file #(
       framing_flag <= (framing_flag & ~(status_write & acc_wdata[6])) | framing_error;
       underrun_flag <= (underrun_flag & ~({8{status_write}} & acc_wdata[15:8])) | underrun;
     end
+  end
+
+  // thermal trip of each die
+  // A trip at the edge of a clearing write is kept, as for the other sticky bits.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      trip <= 8'd0;
+    else
+      trip <= (trip & ~({8{write && acc_addr == ADDR_TRIP}} & acc_wdata[7:0])) | trip_event;
   end
 
   // underrun count
@@ -258,7 +282,7 @@ module reg_file #(
       acc_rdata = tab_rdata[32 * pair +: 32];
     end else begin
       case (acc_addr)
-        ADDR_ID: acc_rdata = ID_VALUE;
+        ADDR_ID: acc_rdata = BASE_ID_VALUE;
         ADDR_STATUS: acc_rdata = status_word;
         ADDR_UNDERRUN_COUNT: acc_rdata = {16'd0, underrun_count};
         ADDR_DIE_MASK: acc_rdata = {24'd0, die_mask};
@@ -296,6 +320,18 @@ module reg_file #(
         end
       endcase
     end
+  end
+
+  // The trip's registers and the release number are read through a mask that
+  // the register port applies to the read data after capture, so that the
+  // release's read multiplexer, on a path with little slack, stays as it was.
+  always @(*) begin
+    case (acc_addr)
+      ADDR_ID: acc_rdata_trip = ID_VALUE[15:0] ^ BASE_ID_VALUE[15:0];
+      ADDR_TRIP_LIMIT: acc_rdata_trip = trip_limit;
+      ADDR_TRIP: acc_rdata_trip = {8'd0, trip};
+      default: acc_rdata_trip = 16'd0;
+    endcase
   end
 
 endmodule

@@ -16,7 +16,8 @@ module reg_port (
   output reg  [11:0] acc_addr,
   output reg  [31:0] acc_wdata,
   input  wire        acc_done,
-  input  wire [31:0] acc_rdata
+  input  wire [31:0] acc_rdata,
+  input  wire [15:0] acc_rdata_trip
 );
 
   localparam [1:0] IDLE = 2'd0;
@@ -40,6 +41,8 @@ module reg_port (
   reg         core_taken;
   reg         core_done;
   reg  [31:0] core_rdata;
+  reg  [15:0] core_trip;
+  wire [31:0] core_read = core_rdata ^ {16'd0, core_trip};
 
   // The core reset reaches this side only through a synchroniser, so the
   // acknowledge and read data change on register clock edges alone. core_up
@@ -87,7 +90,7 @@ module reg_port (
         PASSED: begin
           if (core_ack) begin
             pass <= 1'b0;
-            reg_rdata <= core_rdata;
+            reg_rdata <= core_read;
             if (core_up) begin
               reg_ack <= 1'b1;
               state <= ACKED;
@@ -102,7 +105,7 @@ module reg_port (
         end
         CUT: begin
           if (core_ack) begin
-            reg_rdata <= core_rdata;
+            reg_rdata <= core_read;
           end else if (core_free) begin
             reg_ack <= 1'b1;
             state <= ACKED;
@@ -169,6 +172,7 @@ module reg_port (
   always @(posedge clk) begin
     if (core_taken && !core_done && acc_done) begin
       core_rdata <= acc_rdata;
+      core_trip <= acc_rdata_trip;
     end
   end
 

@@ -22,6 +22,7 @@ module thermal_lane #(
     input  wire [16*DIES-1:0]  residual,
     input  wire [256*DIES-1:0] drop,
     input  wire [64*DIES-1:0]  heat_width,
+    input  wire [DIES-1:0]     silent,
     output wire [DIES-1:0]     a_me,
     output wire [8*DIES-1:0]   a_addr,
     input  wire [32*DIES-1:0]  a_rdata,
@@ -297,7 +298,8 @@ module thermal_lane #(
             assign own[d] = sum_valid & ((sum_index >> 8) == d);
             assign b_me[d] = write_me[d];
             assign b_addr[8*d +: 8] = write_addr;
-            assign b_wdata[32*d +: 32] = write_data;
+            // A silent die's nodes take no heat, since it applies widths of 0.
+            assign b_wdata[32*d +: 32] = {write_data[31:24] & {8{~silent[d]}}, write_data[23:0]};
             assign node_valid[d] = stream_valid[d];
             assign node_index[8*d +: 8] = write_addr;
             assign node_t16[16*d +: 16] = write_data[23:8];

@@ -9,7 +9,7 @@ BUILD ?= build/pnr
 CHECKS_LAYOUT = $(BUILD)/results/ihp-sg13g2/fseq/$(LAYOUT_VARIANT)
 CHECKS_NETLIST = $(CHECKS_LAYOUT)/6_final.v
 # the synthesized netlist of the layout's design: the flow's own copy for the
-# release, the patched synthesis for the ECO (set by the Makefile)
+# release
 CHECKS_SYNTH ?= $(CHECKS_LAYOUT)/1_2_yosys.v
 BENCH_DIR ?= .
 CHECKS_SIM = NETLIST_SIM=$(TOOLS_DIR)/netlist_sim.sh BENCH_DIR=$(BENCH_DIR)

@@ -20,7 +20,7 @@ WORKLOADS_READ = $(PYTHON_EXE) -c "$$WORKLOADS_TABLE" $(WORKLOADS_SCALE) $(WORKL
 workloads: $(addprefix workload-,$(WORKLOADS))
 	@$(WORKLOADS_READ)
 
-$(addprefix workload-,$(WORKLOADS)): workload-%:
+$(addprefix workload-,$(WORKLOADS)): workload-%: sources
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=$* -j $(WORKLOADS_THREADS) --out $(WORKLOADS_OUT)/$*
 
 workloads-table:

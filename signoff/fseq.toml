@@ -83,8 +83,8 @@ reason = "request fields held in reg_clk from the request until the acknowledge 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.core_rdata"]
-reason = "read data held in clk once the core completes the access, and loaded into reg_rdata only on the synchronised acknowledge"
+from = ["u_reg_port.core_rdata", "u_reg_port.core_trip"]
+reason = "read data, and the mask that reads the trip's registers and the release number, held in clk once the core completes the access, and loaded into reg_rdata only on the synchronised acknowledge"
 
 [power]
 workload = "$workload"
