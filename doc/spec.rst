@@ -272,18 +272,20 @@ Step schedule
 A die steps in a slot in one of two ways:
 
 * print step, coefficient set 0, in every slot from its page's prestart slot
-  to phase 15 of the page's last print column, for each die in the mask;
-* idle step, coefficient set 1, in phase 0 of every column for a die that is
-  not printing (between pages, or outside the page's mask).
+  to phase 0 of the column after the page's last print column, for each die
+  in the mask;
+* idle step, coefficient set 1, in phase 0 of every other column for a die
+  that is not printing (between pages, or outside the page's mask).
 
 The heat of phase p is written in slot p and stepped in slot p+1, whose
 temperatures set W(p+2). The widths applied in phase p+2 therefore include
 the heat of every drop fired through phase p, and those of phase p+1 do not
-include phase p.
+include phase p. The print step in phase 0 after the page's last print column
+steps in the heat of its phase 15, fires nothing and writes H'_n = 0.
 
 No step runs before the banks are initialised, nor while BIST runs. The INIT
 command writes ``{0, AMBIENT}`` to every word of every bank in phase 0 of the
-next column in which no page is active, in place of that column's idle step,
+next column in which no page is active, in place of that column's steps,
 and sets INIT_DONE at the end of that slot.
 
 At L = 8 each die has its own lane, which reads node n of a print step in
@@ -322,8 +324,8 @@ temperature into the widths W(k+1) that fire line z applies in the next slot.
 
 Curve 0 is the precursor, curve 1 the gap and curve 2 the fire pulse, each
 with nine 8-bit knots. count(k+1) is the drop count of the fire word that W(k+1)
-will be applied with, so it is 0 in an idle step and in phase 15 of a page's
-last print column. W(k+1) is taken by the fire lines at the edge that begins
+will be applied with, so it is 0 in an idle step, in phase 15 of a page's
+last print column and in the step that follows it. W(k+1) is taken by the fire lines at the edge that begins
 slot k+1.
 
 Thermal trip
@@ -402,8 +404,8 @@ rises, then lowers ``reg_req``. ``reg_ack`` falls at the first ``reg_clk``
 edge that sees ``reg_req`` low. ``reg_rdata`` is valid while ``reg_ack`` is
 high. It carries the register's value for a read, and the register's value
 before the write for a write. The core performs each transfer once, at one
-clock edge for a register and when a free cycle of the table port comes for a
-table word.
+clock edge for a register, and for a table word in the free cycles of the
+table port: a read of the word, followed for a write by the write.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +416,10 @@ table word.
      - every ``clk`` register to its reset value: page, line-buffer status and
        INIT_DONE cleared, configuration registers to their reset values, fire
        outputs 0, ``s_axis_tready`` and ``sns_ready`` low. Memory contents
-       are kept but unusable until INIT. The register port accepts no new
-       request until the core is out of reset.
+       are kept, the banks' unusable until INIT. A table write cut by the
+       reset leaves its word with the old or the new value, and every other
+       table word as it was. The register port accepts no new request until
+       the core is out of reset.
    * - ``reg_rst_n`` low
      - ``reg_ack`` and ``reg_rdata`` to 0. The core goes on printing. A
        transfer in flight is performed at most once and never acknowledged.
@@ -449,7 +453,7 @@ low, no step runs and a table access waits. At the end BIST_DONE is set,
 BIST_RESULT holds one fail bit for each macro port, and INIT_DONE is cleared,
 because BIST destroys every macro's contents. March C- ends by reading zeros,
 so every word of every macro is 0 when BIST ends. Tables must then be written
-and the banks initialised again. March C- makes ten accesses a word, so a BIST
+and the banks initialised again, as after a core reset while BIST runs. March C- makes ten accesses a word, so a BIST
 run takes at least 10,240 cycles (5,120 for the 512-word macros and 2,560 for
 each bank port), and it takes fewer than 12,000.
 
@@ -566,6 +570,14 @@ the capture register loads only after a read. The macros are clocked from the
 same root-gated clock as their capture registers, and a macro's clock arrives
 at most about 0.1 ns after the earliest of its capture registers at the slow
 corner (0.094 ns in release 1.1), which the read path's setup covers.
+
+The registers that drive a table's macro pins, and the enable of the table's
+root clock gate, have no asynchronous reset. They are reset at clock edges,
+with the gate open while the core is in reset, so that an assertion of
+``rst_n`` changes a table's pins only just after a clock edge and never inside
+the macro's setup and hold window. A table write holds its address and data
+from its read until the write, so that a write enable taken at the edge where
+the reset asserts comes with its own word.
 
 Clock gating
 ^^^^^^^^^^^^
