@@ -170,8 +170,13 @@ module phase_seq #(
   wire       column_start = phase_next == 4'd0;
   wire       init_next = column_start & init_pending & ~page_active;
 
-  wire [7:0] print_step_next = {8{print_next}} & page_mask;
-  wire [7:0] idle_step_next = {8{column_start & init_done & ~bist_busy & ~init_next}} & ~print_step_next;
+  wire       step_free = column_start & init_done & ~bist_busy & ~init_next;
+
+  // The dies of a page that has just ended take a print step in phase 0 of
+  // the next column, which steps in the heat of their last phase.
+  wire [7:0] close_step_next = {8{step_free & ~print_next}} & print_step;
+  wire [7:0] print_step_next = ({8{print_next}} & page_mask) | close_step_next;
+  wire [7:0] idle_step_next = {8{step_free}} & ~print_step_next;
   wire [7:0] map_live_next = {8{map_next}} & page_mask;
   wire [7:0] map_die_next = {8{map_next}} & chosen_next;
 
@@ -262,13 +267,19 @@ module phase_seq #(
     end
   endgenerate
 
+  // The tables' gates have no asynchronous clear, which would cut a table's
+  // clock inside its window, and stay open in reset for the table port's
+  // clock-edge reset.
+  always @(posedge clk) begin
+    en_table <= {4{~rst_n | bist_busy}} | table_request | (pair_mapped & {4{table_window}});
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       en_map <= 8'd0;
       en_lane <= {LANES{1'b0}};
       en_width <= 8'd0;
       en_fire <= 8'd0;
-      en_table <= 4'd0;
       en_stream <= 1'b0;
       en_bist <= 1'b0;
     end else begin
@@ -276,7 +287,6 @@ module phase_seq #(
       en_lane <= lane_need | {LANES{bist_busy}};
       en_width <= step_need;
       en_fire <= fire_need;
-      en_table <= {4{bist_busy}} | table_request | (pair_mapped & {4{table_window}});
       en_stream <= tready_next | tready_now | write_pending | dp_coming;
       en_bist <= bist_busy;
     end

@@ -37,10 +37,12 @@ module prim_table (
   localparam [9:0] READ_FIRST = 10'd4;
   localparam [9:0] READ_LAST = 10'd65;
 
-  localparam [1:0] IDLE = 2'd0;
-  localparam [1:0] ISSUED = 2'd1;
-  localparam [1:0] CAPTURE = 2'd2;
-  localparam [1:0] RELEASE = 2'd3;
+  localparam [2:0] IDLE = 3'd0;
+  localparam [2:0] ISSUED = 3'd1;
+  localparam [2:0] CAPTURE = 3'd2;
+  localparam [2:0] COPY = 3'd3;
+  localparam [2:0] WRITE = 3'd4;
+  localparam [2:0] RELEASE = 3'd5;
 
   // mapper schedule
   wire [5:0] offset = slot_cycle[5:0] - READ_FIRST[5:0];
@@ -52,15 +54,24 @@ module prim_table (
   wire [8:0] map_addr = {read_second_die, build_phase, offset[5:2]};
 
   // register access
-  reg  [1:0] state;
-  wire       access = (state == IDLE) & tab_req & ~map_read;
+  // A write first reads its word, whose value the access returns, and then
+  // writes it in the next free cycle.
+  // These registers drive the macro's pins, so they are reset at clock edges:
+  // an asynchronous clear would change the pins inside the macro's window.
+  reg  [2:0]  state;
+  reg         writing;
+  reg  [8:0]  word_addr;
+  reg  [31:0] old_word;
+  wire        access = (state == IDLE) & tab_req & ~map_read;
+  wire        write_issue = (state == WRITE) & ~map_read;
+  wire        finish = ((state == COPY) & ~writing) | write_issue;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       tab_done <= 1'b0;
     end else begin
-      tab_done <= state == CAPTURE;
+      tab_done <= finish;
       case (state)
         IDLE: begin
           if (access)
@@ -70,7 +81,14 @@ module prim_table (
           state <= CAPTURE;
         end
         CAPTURE: begin
-          state <= RELEASE;
+          state <= COPY;
+        end
+        COPY: begin
+          state <= writing ? WRITE : RELEASE;
+        end
+        WRITE: begin
+          if (write_issue)
+            state <= RELEASE;
         end
         default: begin
           if (!tab_req)
@@ -80,25 +98,39 @@ module prim_table (
     end
   end
 
+  always @(posedge clk) begin
+    if (access) begin
+      writing <= tab_we;
+      word_addr <= tab_addr;
+    end
+    if (state == COPY)
+      old_word <= rdata;
+  end
+
   // macro port
+  // A write takes its address from word_addr, selected by the write enable's
+  // own register, so a write enable never meets another word's address.
   reg        me;
   reg        we;
-  reg [8:0]  addr;
+  reg [8:0]  read_addr;
   reg [31:0] wdata;
+  wire [8:0] addr = we ? word_addr : read_addr;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       me <= 1'b0;
       we <= 1'b0;
-      addr <= 9'd0;
     end else begin
-      me <= map_read | access;
-      we <= access & tab_we;
-      if (map_read)
-        addr <= map_addr;
-      else if (access)
-        addr <= tab_addr;
+      me <= map_read | access | write_issue;
+      we <= write_issue;
     end
+  end
+
+  always @(posedge clk) begin
+    if (map_read)
+      read_addr <= map_addr;
+    else if (access)
+      read_addr <= tab_addr;
   end
 
   always @(posedge clk) begin
@@ -127,6 +159,6 @@ module prim_table (
     .bist_fail(bist_fail)
   );
 
-  assign tab_rdata = rdata;
+  assign tab_rdata = old_word;
 
 endmodule

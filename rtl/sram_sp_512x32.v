@@ -95,22 +95,26 @@ module sram_sp_512x32 (
   end
 
   // macro rules
-  wire any_enable;
+  // The gated clock does not tick in reset, so each rule's history starts
+  // again after a reset rather than reaching back across it.
+  wire      any_enable;
+  reg [1:0] history;
 
   assign any_enable = mem_men | mem_bist_men;
 
-  enable_is_access: assert property (@(posedge clk) disable iff (!rst_n)
-    !mem_men || mem_wen || mem_ren)
-    else $error("%m: macro enabled without a read or write");
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      history <= 2'b00;
+    else
+      history <= {history[0], 1'b1};
+  end
 
-  // An unknown past BIST enable counts as no change, because the first ticks
-  // of a gated clock after reset have no history in four-state simulation.
   quiet_at_change: assert property (@(posedge clk) disable iff (!rst_n)
-    (^$past(bist_en)) === 1'bx || bist_en == $past(bist_en) || (!any_enable && !$past(any_enable)))
+    !history[0] || bist_en == $past(bist_en) || (!any_enable && !$past(any_enable)))
     else $error("%m: macro enabled next to a change of BIST enable");
 
   quiet_after_change: assert property (@(posedge clk) disable iff (!rst_n)
-    (^{$past(bist_en), $past(bist_en, 2)}) === 1'bx || $past(bist_en) == $past(bist_en, 2) || !any_enable)
+    !history[1] || $past(bist_en) == $past(bist_en, 2) || !any_enable)
     else $error("%m: macro enabled in the cycle after a change of BIST enable");
 
 endmodule

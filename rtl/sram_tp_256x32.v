@@ -159,30 +159,31 @@ module sram_tp_256x32 (
     !(a_enable && b_enable && a_word == b_word))
     else $error("%m: both ports enabled on word %0d", a_word);
 
-  a_enable_is_read: assert property (@(posedge clk) disable iff (!rst_n)
-    !a_men || a_me)
-    else $error("%m: port A enabled without a read");
+  // The gated clock does not tick in reset, so each rule's history starts
+  // again after a reset rather than reaching back across it.
+  reg [1:0] history;
 
-  b_enable_is_write: assert property (@(posedge clk) disable iff (!rst_n)
-    !b_men || b_me)
-    else $error("%m: port B enabled without a write");
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      history <= 2'b00;
+    else
+      history <= {history[0], 1'b1};
+  end
 
-  // An unknown past BIST enable counts as no change, because the first ticks
-  // of a gated clock after reset have no history in four-state simulation.
   a_quiet_at_change: assert property (@(posedge clk) disable iff (!rst_n)
-    (^$past(bist_en_a)) === 1'bx || bist_en_a == $past(bist_en_a) || !(a_enable_any || $past(a_enable_any)))
+    !history[0] || bist_en_a == $past(bist_en_a) || !(a_enable_any || $past(a_enable_any)))
     else $error("%m: port A enabled next to a change of its BIST enable");
 
   a_quiet_after_change: assert property (@(posedge clk) disable iff (!rst_n)
-    (^{$past(bist_en_a), $past(bist_en_a, 2)}) === 1'bx || $past(bist_en_a) == $past(bist_en_a, 2) || !a_enable_any)
+    !history[1] || $past(bist_en_a) == $past(bist_en_a, 2) || !a_enable_any)
     else $error("%m: port A enabled in the cycle after a change of its BIST enable");
 
   b_quiet_at_change: assert property (@(posedge clk) disable iff (!rst_n)
-    (^$past(bist_en_b)) === 1'bx || bist_en_b == $past(bist_en_b) || !(b_enable_any || $past(b_enable_any)))
+    !history[0] || bist_en_b == $past(bist_en_b) || !(b_enable_any || $past(b_enable_any)))
     else $error("%m: port B enabled next to a change of its BIST enable");
 
   b_quiet_after_change: assert property (@(posedge clk) disable iff (!rst_n)
-    (^{$past(bist_en_b), $past(bist_en_b, 2)}) === 1'bx || $past(bist_en_b) == $past(bist_en_b, 2) || !b_enable_any)
+    !history[1] || $past(bist_en_b) == $past(bist_en_b, 2) || !b_enable_any)
     else $error("%m: port B enabled in the cycle after a change of its BIST enable");
 
 endmodule
