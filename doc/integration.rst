@@ -530,8 +530,9 @@ synchronisers, so neither needs to be synchronous to a clock.
        outputs go to 0, ``s_axis_tready`` and ``sns_ready`` go low, the page
        and INIT_DONE are cleared. Memory contents are kept but unusable until
        INIT. The register port takes no new request until the core is out
-       of reset. A transfer already passed to the core is acknowledged after
-       the reset without being performed again, and a read so cut returns 0.
+       of reset. A transfer already passed to
+       the core is acknowledged after the reset without being performed
+       again, and a read or write so cut returns 0.
    * - ``reg_rst_n``
      - 200 ns, with both clocks running
      - sets ``reg_ack`` and ``reg_rdata`` to 0. The core goes on printing. A
@@ -549,7 +550,7 @@ A bring-up after both resets that keeps to the specification is:
 #. Write INIT (CTRL bit 0) and wait for INIT_DONE (STATUS bit 0).
 #. Write DIE_MASK and STAGGER, then start the image stream.
 
-``sns_ready`` is high from the first cycle after core reset, and
+``sns_ready`` is high from cycle 1 of the timebase, and
 ``s_axis_tready`` stays low until INIT has completed.
 
 Port timing

@@ -309,7 +309,8 @@ Requests that meet
        the old or the new value, so these are written between steps
    * - INIT while a page is active or BIST runs
      - refused, CMD_REFUSED set; INIT is accepted while a page is being
-       received but has not started
+       received but has not started. INIT while INIT is pending is accepted
+       and changes nothing.
    * - INIT and BIST_START in one write
      - INIT is taken as usual and BIST_START is refused
    * - a command and the edge that performs it
@@ -322,7 +323,7 @@ Requests that meet
    * - BIST_START while a page is active, with any word of a page accepted,
        with INIT pending or BIST running
      - refused, CMD_REFUSED set; a word accepted at the edge that performs
-       the command counts as accepted
+       the command, or at the next edge, counts as accepted
    * - table access during BIST
      - waits until BIST has ended
    * - a sample for a die at the edge that ends the die's step
@@ -331,11 +332,14 @@ Requests that meet
    * - a register request in the first cycle after ``reg_rst_n`` ends
      - performed once the port's reset synchroniser has released and any
        acknowledge of the cut transfer has fallen (``reg_req`` is low during
-       ``reg_rst_n``, because the requester shares that reset)
+       ``reg_rst_n``, because the requester shares that reset). A table
+       access cut while it waits for BIST is performed when BIST ends, and a
+       new request waits for it.
    * - a register transfer near the assertion of ``rst_n``
-     - a transfer passed to the core in the two ``reg_clk`` cycles after
-       ``rst_n`` falls may be cut (acknowledged after the core is back, not
-       performed, a read returns 0); a read completed in about the two
+     - a request that the first or second ``reg_clk`` edge after ``rst_n``
+       falls samples, before it is acknowledged, may be cut (acknowledged
+       after the core is back, not performed, a read or write so cut
+       returns 0); a read completed in about the two
        ``reg_clk`` cycles before may also return 0. Outside these windows
        the outcome is exact
    * - a trip of die d and a clear of TRIP[d] at one edge

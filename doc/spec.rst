@@ -303,7 +303,7 @@ reset). At the edge that ends a slot in which die d stepped, R_d is loaded with
 sat16(S_d - M_d), or 0 if the die has no sample yet. S_d is the sample as it
 stands in the slot's last cycle, and M_d is the step's new mean of the die's
 sensor zone (SENSOR_ZONE). R_d is used from the next step. sat16 clamps to
--32,768 .. 32,767.
+-32,768 .. 32,767. INIT leaves R_d as it is.
 
 Pulse widths
 ------------
@@ -429,8 +429,8 @@ table port: a read of the word, followed for a write by the write.
      - the core's reset reaches the ``reg_clk`` side through a synchroniser,
        so ``reg_ack`` and ``reg_rdata`` change only on ``reg_clk`` edges. A
        transfer that had been passed to the core is acknowledged once the
-       core is out of reset, and is not performed again; a read so cut
-       returns 0. A transfer that the core had completed before its reset is
+       core is out of reset, and is not performed again; a read or write so
+       cut returns 0. A transfer that the core had completed before its reset is
        acknowledged with its own data.
 
 Both resets assert asynchronously and release through two-stage synchronisers.
@@ -446,10 +446,13 @@ The BIST command starts a March C- test (w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; r0) on every macro port through the macros' BIST pins, in three
 passes: the twelve 512-word macros, then port A of the eight banks, then port
 B. Each macro is quiet for a cycle on each side of a change of its BIST enable.
-The command is refused (CMD_REFUSED) unless no page is active, no word of a
-page has been accepted, no INIT is pending and BIST is not already running;
-a word accepted at the same edge counts. While BIST runs, ``s_axis_tready`` is
-low, no step runs and a table access waits. At the end BIST_DONE is set,
+BIST runs from the edge at which BIST_BUSY rises to the edge at which BIST_DONE
+is set; a step or INIT slot in progress when it rises completes. The command
+is refused (CMD_REFUSED) unless no page is active, no word of a page has been
+accepted, no INIT is pending and BIST is not already running; a word accepted
+at the edge that performs the command, or at the next edge, counts as
+accepted. While BIST runs, ``s_axis_tready`` is low, no step runs and a table
+access waits. At the end BIST_DONE is set,
 BIST_RESULT holds one fail bit for each macro port, and INIT_DONE is cleared,
 because BIST destroys every macro's contents. March C- ends by reading zeros,
 so every word of every macro is 0 when BIST ends. Tables must then be written
