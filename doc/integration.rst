@@ -528,9 +528,10 @@ synchronisers, so neither needs to be synchronous to a clock.
        running
      - resets every ``clk`` register and the configuration registers. Fire
        outputs go to 0, ``s_axis_tready`` and ``sns_ready`` go low, the page
-       and INIT_DONE are cleared. Memory contents are kept but unusable until
-       INIT. The register port takes no new request until the core is out
-       of reset. A transfer already passed to
+       and INIT_DONE are cleared. Memory contents are kept, the banks'
+       unusable until INIT, and a table write cut by the reset leaves its
+       word with the old or the new value. The register port takes no new
+       request until the core is out of reset. A transfer already passed to
        the core is acknowledged after the reset without being performed
        again, and a read or write so cut returns 0.
    * - ``reg_rst_n``

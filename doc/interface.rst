@@ -319,7 +319,7 @@ Requests that meet
        slot boundary so that a step or INIT in progress completes
    * - INIT in idle
      - pending until phase 0 of the next column, INIT_PENDING high; written
-       in that slot in place of the idle step
+       in that slot in place of that column's steps
    * - BIST_START while a page is active, with any word of a page accepted,
        with INIT pending or BIST running
      - refused, CMD_REFUSED set; a word accepted at the edge that performs
