@@ -274,7 +274,7 @@ A die steps in a slot in one of two ways:
 * print step, coefficient set 0, in every slot from its page's prestart slot
   to phase 0 of the column after the page's last print column, for each die
   in the mask;
-* idle step, coefficient set 1, in phase 0 of every other column for a die
+* idle step, coefficient set 1, in phase 0 of any other column for a die
   that is not printing (between pages, or outside the page's mask).
 
 The heat of phase p is written in slot p and stepped in slot p+1, whose
