@@ -270,8 +270,17 @@ module phase_seq #(
   // The tables' gates have no asynchronous clear, which would cut a table's
   // clock inside its window, and stay open in reset for the table port's
   // clock-edge reset.
+  reg running;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      running <= 1'b0;
+    else
+      running <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    en_table <= {4{~rst_n | bist_busy}} | table_request | (pair_mapped & {4{table_window}});
+    en_table <= {4{~running | bist_busy}} | table_request | (pair_mapped & {4{table_window}});
   end
 
   always @(posedge clk or negedge rst_n) begin

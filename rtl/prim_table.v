@@ -58,6 +58,8 @@ module prim_table (
   // writes it in the next free cycle.
   // These registers drive the macro's pins, so they are reset at clock edges:
   // an asynchronous clear would change the pins inside the macro's window.
+  // They take the reset from a flop beside them rather than from the reset tree.
+  reg         running;
   reg  [2:0]  state;
   reg         writing;
   reg  [8:0]  word_addr;
@@ -66,8 +68,15 @@ module prim_table (
   wire        write_issue = (state == WRITE) & ~map_read;
   wire        finish = ((state == COPY) & ~writing) | write_issue;
 
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      running <= 1'b0;
+    else
+      running <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       state <= IDLE;
       tab_done <= 1'b0;
     end else begin
@@ -117,7 +126,7 @@ module prim_table (
   wire [8:0] addr = we ? word_addr : read_addr;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       me <= 1'b0;
       we <= 1'b0;
     end else begin
