@@ -26,7 +26,11 @@ set_register_policy keep
 read_rtl -top $top {*}$sources
 
 # clock gates
-set_clock_gating -cells sg13g2_slgcp_1
+# The registers on a table macro's pins run on the table's own root gate,
+# whose enable no reset clears. A gate of their own would take its enable from
+# flops that a core reset clears at any time, and could cut their clock inside
+# the macro's window.
+set_clock_gating -cells sg13g2_slgcp_1 -except {*.u_table.me *.u_table.we *.u_table.read_addr* *.u_table.word_addr* *.u_table.wdata*}
 
 read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $output/stages
