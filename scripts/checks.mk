@@ -14,9 +14,10 @@ CHECKS_SYNTH ?= $(CHECKS_LAYOUT)/1_2_yosys.v
 BENCH_DIR ?= .
 CHECKS_SIM = NETLIST_SIM=$(TOOLS_DIR)/netlist_sim.sh BENCH_DIR=$(BENCH_DIR)
 
-CHECKS_TARGETS = check-scan check-unknown check-gating check-outline check-power check-topmetal2 check-port-registers
+CHECKS_TARGETS = check-scan check-unknown check-gating check-outline check-power check-topmetal2 check-port-registers \
+  check-table-reset
 CHECKS_CASES = check-scan-case check-scan-setup-case check-scan-hold-case check-unknown-case check-gating-case \
-  check-outline-case check-power-case check-topmetal2-case check-port-registers-case
+  check-outline-case check-power-case check-topmetal2-case check-port-registers-case check-table-reset-case
 
 .PHONY: checks checks-cases $(CHECKS_TARGETS) $(CHECKS_CASES)
 
@@ -165,5 +166,50 @@ check-topmetal2-case:
 	  echo "the TopMetal2 check passed a TopMetal2 strap"; false; fi
 	@grep -q "^FAIL  topmetal2: 1 shapes" $(CHECKS)/topmetal2_case.log
 	@echo "tests/cases/topmetal2_strap.py fails as it should"
+
+# no asynchronous reset behind a table's pins or its clock gate's enable
+CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_LIBERTY = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+CHECKS_TABLE_NETLISTS ?= $(CHECKS_SYNTH) $(CHECKS_NETLIST)
+CHECK_TABLE_RESET = $(PYTHON_EXE) scripts/check_table_reset.py
+
+check-table-reset:
+	@mkdir -p $(CHECKS)
+	@failed=0; index=0; for netlist in $(CHECKS_TABLE_NETLISTS); do \
+	  index=$$((index + 1)); log=$(CHECKS)/table_reset_$$index.log; \
+	  $(CHECK_TABLE_RESET) $$netlist $(CHECKS_LIBERTY) > $$log || failed=1; \
+	  echo "$$netlist ($$log)"; grep "^FAIL\|^table resets" $$log; \
+	done; [ $$failed -eq 0 ]
+
+# Each of the three faulty tables must fail on its own faults, the line
+# buffer's enable must go unreported, and the four clean tables must pass.
+CHECKS_TABLE_FAULTS = "cells: no Liberty cell and no module for sg13g2_buf_3" \
+  "tables: 3 RM_IHPSG13_1P_512x32_c2_bm_bist" \
+  "g_pair[0].u_pair.u_table.u_ram.u_mem/A_MEN: flop g_pair[0].u_pair.u_table.me_reg " \
+  "g_pair[0].u_pair.u_table.u_ram.u_mem/A_WEN: flop g_pair[0].u_pair.u_table.me_reg " \
+  "g_pair[0].u_pair.u_table.u_ram.u_mem/A_REN: flop g_pair[0].u_pair.u_table.me_reg " \
+  "g_pair[0].u_pair.u_table.u_ram.u_mem/A_CLK: flop u_phase_seq.en_table_reg[0] (sg13g2_dfrbpq_1) reaches GATE of g_pair[0].u_pair.u_cg_table.u_cell" \
+  "g_pair[1].u_pair.u_table.u_ram.u_mem/A_ADDR: flop g_pair[1].u_pair.u_table.addr_reg[0] (sg13g2_sdfbbp_1) reaches A_ADDR[0], with preset SET_B" \
+  "g_pair[1].u_pair.u_table.u_ram.u_mem/A_DLY: loop through net loop_a" \
+  "g_pair[1].u_pair.u_table.u_ram.u_mem/A_BIST_EN: driven through bist_en_and" \
+  "g_pair[2].u_pair.u_table.u_ram.u_mem/A_MEN: net men2 has no driver" \
+  "g_pair[2].u_pair.u_table.u_ram.u_mem/A_REN: net ren2 has 2 drivers" \
+  "g_pair[2].u_pair.u_table.u_ram.u_mem/A_DLY: net dly2 has no driver"
+
+check-table-reset-case:
+	@mkdir -p $(CHECKS)
+	@if $(CHECK_TABLE_RESET) tests/cases/table_reset_async.v $(CHECKS_LIBERTY) > $(CHECKS)/table_reset_case.log; then \
+	  echo "the table reset check passed tests/cases/table_reset_async.v"; false; fi
+	@for item in $(CHECKS_TABLE_FAULTS); do \
+	  grep -qF "FAIL  $$item" $(CHECKS)/table_reset_case.log || { echo "tests/cases/table_reset_async.v did not fail $$item"; false; }; \
+	done
+	@grep -q "^table resets: 17 passed, 12 failed, 3 skipped$$" $(CHECKS)/table_reset_case.log \
+	  || { echo "tests/cases/table_reset_async.v: $$(tail -1 $(CHECKS)/table_reset_case.log), not 12 failed"; false; }
+	@if grep -q "u_lb0" $(CHECKS)/table_reset_case.log; then echo "the line buffer was checked as a table"; false; fi
+	@$(CHECK_TABLE_RESET) tests/cases/table_reset_sync.v $(CHECKS_LIBERTY) > $(CHECKS)/table_reset_clean.log \
+	  || { grep "^FAIL" $(CHECKS)/table_reset_clean.log; echo "the table reset check failed tests/cases/table_reset_sync.v"; false; }
+	@echo "tests/cases/table_reset_async.v fails as it should, and tests/cases/table_reset_sync.v passes"
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
