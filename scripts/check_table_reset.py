@@ -239,6 +239,7 @@ class Cell:
         self.functions = {}
         self.controls = []
         self.clock_pins = []
+        self.clock_inputs = []
         self.states = ["IQ", "IQN"]
         self.problem = None
 
@@ -289,6 +290,9 @@ def read_cells(paths):
                             if control in state.attributes:
                                 cell.controls.append((control, parse_function(state.attributes[control])))
                         cell.states = state.arguments[:2]
+                        for clock in ("clocked_on", "clocked_on_also", "enable", "enable_also"):
+                            if clock in state.attributes:
+                                cell.clock_inputs.extend(sorted(function_pins(parse_function(state.attributes[clock]))))
                 elif "clock_gating_integrated_cell" in group.attributes:
                     cell.kind = "clock gate"
                     if len(cell.clock_pins) != 1:
@@ -919,7 +923,7 @@ def pin_group(cell, group):
     return cell.buses.get(group, [group] if group in cell.directions else [])
 
 
-def check_group(report, trace, table, group, bits, pins):
+def check_group(report, trace, table, group, bits, pins, flop_clocks):
     item = f"{table}/{group}"
     if not bits:
         report.line("FAIL", item, "the macro has no such pin")
@@ -929,31 +933,44 @@ def check_group(report, trace, table, group, bits, pins):
     constants = set()
     gates = set()
     memories = set()
+    clocked = set()
     try:
         for bit in bits:
             if bit not in pins:
                 raise NetlistError(f"{bit} is not connected")
-            pending = [(pins[bit], bit, group == CLOCK)]
+            pending = [(pins[bit], bit, group == CLOCK, None)]
             while pending:
-                net, label, clock = pending.pop()
+                net, label, clock, owner = pending.pop()
                 sources, passed, enables = trace.fan_in(net, clock)
                 gates.update(passed)
                 for name, pin in enables:
                     gate_pins = trace.design.instances[name][1]
                     if pin not in gate_pins:
                         raise NetlistError(f"input {pin} of clock gate {name} is not connected")
-                    pending.append((gate_pins[pin], f"{pin} of {name}", False))
+                    text = f"{pin} of {name}" + (f" in the clock of {owner}" if owner else "")
+                    pending.append((gate_pins[pin], text, False, owner))
                 for source in sources:
                     if source[0] == "port":
                         ports.add(source[1])
-                    elif source[0] == "constant":
+                        continue
+                    if source[0] == "constant":
                         if source[1] not in ("0", "1"):
                             raise NetlistError(f"{label} depends on an unknown constant")
                         constants.add(source[1])
-                    elif trace.design.instances[source[1]][0].kind == "macro":
-                        memories.add(source[1])
-                    else:
-                        reached.setdefault(source[1], []).append(label)
+                        continue
+                    name = source[1]
+                    cell, cell_pins = trace.design.instances[name]
+                    if cell.kind == "macro":
+                        memories.add(name)
+                        continue
+                    reached.setdefault(name, []).append(label)
+                    if not flop_clocks or group == CLOCK or owner or name in clocked:
+                        continue
+                    clocked.add(name)
+                    for pin in cell.clock_inputs:
+                        if pin not in cell_pins:
+                            raise NetlistError(f"clock {pin} of {name} is not connected")
+                        pending.append((cell_pins[pin], f"clock of {name}", True, name))
     except NetlistError as error:
         report.line("FAIL", item, str(error))
         return
@@ -1054,6 +1071,7 @@ def main():
     parser.add_argument("--scope", default="u_table")
     parser.add_argument("--tables", type=int, default=4)
     parser.add_argument("--top")
+    parser.add_argument("--flop-clocks", action="store_true")
     arguments = parser.parse_args()
     report = Report()
 
@@ -1090,6 +1108,13 @@ def main():
             tables.append(name)
     text = f"{len(tables)} {arguments.macro} under {arguments.scope} (at least {arguments.tables})"
     report.line("pass" if tables and len(tables) >= arguments.tables else "FAIL", "tables", text)
+    # Leaf gates of the table port's registers take their enables from logic
+    # that a reset changes at once. Whether such a gate can open at the edge of
+    # a write depends on the port's states, which a structural trace cannot
+    # judge, so these clocks are traced only on request.
+    if not arguments.flop_clocks:
+        report.line("skip", "flop clocks", "the clocks of the flops found from data pins are not traced "
+                    "(--flop-clocks traces them through their clock gates to the enables)")
 
     for table in tables:
         cell, pins = design.instances[table]
@@ -1097,7 +1122,7 @@ def main():
         for group in FUNCTIONAL + [CLOCK]:
             bits = pin_group(cell, group)
             checked.update(bits)
-            check_group(report, trace, table, group, bits, pins)
+            check_group(report, trace, table, group, bits, pins, arguments.flop_clocks)
         check_bist_enable(report, trace, table, pins)
         checked.add(BIST_ENABLE)
         bist = sorted({re.sub(r"\[\d+\]$", "", pin) for pin in cell.directions

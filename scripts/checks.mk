@@ -184,7 +184,8 @@ check-table-reset:
 	done; [ $$failed -eq 0 ]
 
 # Each of the three faulty tables must fail on its own faults, the line
-# buffer's enable must go unreported, and the four clean tables must pass.
+# buffer's enable must go unreported, and the four clean tables must pass. With
+# the flops' clocks traced, the enable of pair 0's gate must fail A_DIN too.
 CHECKS_TABLE_FAULTS = "cells: no Liberty cell and no module for sg13g2_buf_3" \
   "tables: 3 RM_IHPSG13_1P_512x32_c2_bm_bist" \
   "g_pair[0].u_pair.u_table.u_ram.u_mem/A_MEN: flop g_pair[0].u_pair.u_table.me_reg " \
@@ -205,10 +206,14 @@ check-table-reset-case:
 	@for item in $(CHECKS_TABLE_FAULTS); do \
 	  grep -qF "FAIL  $$item" $(CHECKS)/table_reset_case.log || { echo "tests/cases/table_reset_async.v did not fail $$item"; false; }; \
 	done
-	@grep -q "^table resets: 17 passed, 12 failed, 3 skipped$$" $(CHECKS)/table_reset_case.log \
+	@grep -q "^table resets: 17 passed, 12 failed, 4 skipped$$" $(CHECKS)/table_reset_case.log \
 	  || { echo "tests/cases/table_reset_async.v: $$(tail -1 $(CHECKS)/table_reset_case.log), not 12 failed"; false; }
 	@if grep -q "u_lb0" $(CHECKS)/table_reset_case.log; then echo "the line buffer was checked as a table"; false; fi
-	@$(CHECK_TABLE_RESET) tests/cases/table_reset_sync.v $(CHECKS_LIBERTY) > $(CHECKS)/table_reset_clean.log \
+	@if $(CHECK_TABLE_RESET) --flop-clocks tests/cases/table_reset_async.v $(CHECKS_LIBERTY) > $(CHECKS)/table_reset_clock_case.log; then \
+	  echo "the table reset check passed tests/cases/table_reset_async.v with the flops' clocks"; false; fi
+	@grep -qF "FAIL  g_pair[0].u_pair.u_table.u_ram.u_mem/A_DIN: flop u_phase_seq.en_table_reg[0] (sg13g2_dfrbpq_1) reaches GATE of g_pair[0].u_pair.u_cg_table.u_cell in the clock of g_pair[0].u_pair.u_table.wdata_reg," \
+	  $(CHECKS)/table_reset_clock_case.log || { echo "tests/cases/table_reset_async.v did not fail A_DIN through the clock of wdata_reg"; false; }
+	@$(CHECK_TABLE_RESET) --flop-clocks tests/cases/table_reset_sync.v $(CHECKS_LIBERTY) > $(CHECKS)/table_reset_clean.log \
 	  || { grep "^FAIL" $(CHECKS)/table_reset_clean.log; echo "the table reset check failed tests/cases/table_reset_sync.v"; false; }
 	@echo "tests/cases/table_reset_async.v fails as it should, and tests/cases/table_reset_sync.v passes"
 
