@@ -136,7 +136,8 @@ endef
 # The flow's steps run once, in order, and the checks after them read what they
 # built.
 ci:
-	$(call steps,signoff-sources route check-route check-route-case equivalence early check check-case check-feed-points)
+	$(call steps,signoff-sources route check-route check-route-case equivalence early check check-case check-feed-points \
+	  check-table-reset-synth check-table-reset-case)
 
 signoff: sources $(LAYOUT_DONE)
 	$(call steps,signoff-full check-route equivalence-final check check-feed-points $(LAYOUT_CHECKS) $(CHECKS_TARGETS) $(CHECKS_CASES))

@@ -167,7 +167,8 @@ check-topmetal2-case:
 	@grep -q "^FAIL  topmetal2: 1 shapes" $(CHECKS)/topmetal2_case.log
 	@echo "tests/cases/topmetal2_strap.py fails as it should"
 
-# no asynchronous reset behind a table's pins or its clock gate's enable
+# no asynchronous reset behind a table's pins, its clock gate's enable or the
+# clocks of the registers on its pins
 CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_LIBERTY = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
@@ -179,9 +180,13 @@ check-table-reset:
 	@mkdir -p $(CHECKS)
 	@failed=0; index=0; for netlist in $(CHECKS_TABLE_NETLISTS); do \
 	  index=$$((index + 1)); log=$(CHECKS)/table_reset_$$index.log; \
-	  $(CHECK_TABLE_RESET) $$netlist $(CHECKS_LIBERTY) > $$log || failed=1; \
+	  $(CHECK_TABLE_RESET) --flop-clocks $$netlist $(CHECKS_LIBERTY) > $$log || failed=1; \
 	  echo "$$netlist ($$log)"; grep "^FAIL\|^table resets" $$log; \
 	done; [ $$failed -eq 0 ]
+
+# the synthesized netlist alone, for a layout not yet finished
+check-table-reset-synth:
+	@$(MAKE) --no-print-directory check-table-reset CHECKS_TABLE_NETLISTS=$(CHECKS_SYNTH)
 
 # Each of the three faulty tables must fail on its own faults, the line
 # buffer's enable must go unreported, and the four clean tables must pass. With
