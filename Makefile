@@ -137,10 +137,11 @@ endef
 # built.
 ci:
 	$(call steps,signoff-sources route check-route check-route-case equivalence early check check-case check-feed-points \
-	  check-table-reset-synth check-table-reset-case)
+	  check-table-reset-synth check-table-reset-case sram-schedule sram-schedule-case)
 
 signoff: sources $(LAYOUT_DONE)
-	$(call steps,signoff-full check-route equivalence-final check check-feed-points $(LAYOUT_CHECKS) $(CHECKS_TARGETS) $(CHECKS_CASES))
+	$(call steps,signoff-full check-route equivalence-final check check-feed-points sram-schedule sram-schedule-case \
+	  $(CHECKS_TARGETS) $(CHECKS_CASES))
 
 signoff-sources: sources
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
@@ -207,3 +208,4 @@ include scripts/views.mk
 include scripts/bench.mk
 include scripts/workloads.mk
 include scripts/clock.mk
+include scripts/sram_schedule.mk

@@ -160,6 +160,8 @@ module sram_table_check #(
           report($sformatf("register access of word %0d, the transfer is for word %0d", addr, transfer_addr));
         else if (wen && !transfer_write)
           report("write during a register read");
+        else if (wen && !read_done_before)
+          report("write before the read of its word");
         else if (wen && write_done_before)
           report("second write of one register transfer");
         else if (ren && write_done_before)

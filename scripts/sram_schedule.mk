@@ -7,7 +7,7 @@ SCHEDULE_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 SCHEDULE_OUT = build/sram_schedule
 SCHEDULE_CHECK = bench/sram_schedule_check.sv
-SCHEDULE_CASES = $(sort $(wildcard bench/sram_schedule_cases/*.diff))
+SCHEDULE_CASES = $(sort $(wildcard tests/cases/sram_schedule/*.diff))
 SCHEDULE_CASE_RUN = +test=register
 SCHEDULE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCHEDULE_MODELS = $(SCHEDULE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCHEDULE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
