@@ -1,7 +1,15 @@
 Release 1.2: thermal trip as a functional ECO
 =============================================
 
-Release 1.2 adds the thermal trip of the specification (section Thermal
+This page describes the engineering change that first added the thermal trip
+to release 1.1's routed layout. It did not meet its goal of at most 8,500
+rerouted nets, and release 1.2 is now laid out by the flow from its own RTL,
+which holds the trip and the mends of four defects (README). The ECO's
+scripts and patches stay in ``eco/`` and ``scripts/eco_*.py``, outside the
+build and CI, and run at commit ``508712b`` (``make eco`` there); the page
+tells the state of that commit.
+
+The ECO adds the thermal trip of the specification (section Thermal
 trip) to release 1.1 by an engineering change on release 1.1's routed layout.
 Release 1.1's RTL, testbench, reference model, constraints and flow scripts
 stay as they are, so that ``make final`` still rebuilds release 1.1's routed

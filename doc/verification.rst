@@ -7,18 +7,25 @@ written from the specification, beside a cycle-exact reference model
 handshakes that the design accepts. Every cycle, the bench compares
 ``fire_data``, ``fire_addr``, ``fire_line``, ``s_axis_tready`` and
 ``sns_ready`` with the model, and it checks the register port by its
-handshake and by the data of each transfer. The SRAM wrappers assert that a
-macro is enabled only for a read or a write, that no macro is enabled in the
-cycle before, of or after a change of its BIST enable, and that the two ports
-of a bank never address one word in the same cycle. These assertions hold in
-every run.
+handshake and by the data of each transfer. The SRAM wrappers assert that no
+macro is enabled in the cycle before, of or after a change of its BIST enable,
+and that the two ports of a bank never address one word in the same cycle.
+These assertions hold in every run. The wrappers' clocks are gated and stop
+in reset, so each quiet-cycle assertion starts its history again after a
+reset.
+
+The model and testbench are locked as of release 1.0. Release 1.2's changes
+to them are the patches ``bench/model.patch`` and ``bench/tb.patch``, which
+``make sources`` applies to copies in ``build/pnr/src``, and the sign-off's
+bench runs those copies.
 
 Runs
 ----
 
 Every run is listed in ``design.json`` and ends with BENCH PASS or BENCH
-FAIL. The eleven runs take about 12 s of simulation together on the RTL
-(``rtl_simulation_s`` of the sign-off's bench check).
+FAIL. The sign-off takes at most twelve runs, and the twelve below take about
+12 s of simulation together on the RTL (``rtl_simulation_s`` of the
+sign-off's bench check).
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +44,9 @@ FAIL. The eleven runs take about 12 s of simulation together on the RTL
        gaps; widths driven into saturation
    * - ``test=register``
      - reset values, every field, unused addresses, tables, write-one-to-clear,
-       refused commands, table writes while printing
+       refused commands, table writes while printing; the data of every table
+       write's acknowledge against the word's value before the write, on
+       every pair, after a read of another word of the same table
    * - ``test=resets``
      - each reset alone, both together, in mid-traffic, at 200 ns, in each
        cycle of a register transfer, a request in the first cycle after each,
@@ -47,7 +56,9 @@ FAIL. The eleven runs take about 12 s of simulation together on the RTL
    * - ``test=bist``
      - BIST refused with columns buffered, run, tables read back as 0, its
        length bounded from 10,240 to 12,000 cycles, nothing printed or stepped
-       until INIT
+       until INIT; then ``test=bist-reset``: a core reset in each of the three
+       passes (2,000, 6,400 and 9,000 cycles after BIST starts), each followed
+       by a table write to every pair, then tables, INIT and a two-column page
    * - ``test=underrun``
      - a late mid-page column, a late last column
    * - ``test=pages``
@@ -55,7 +66,15 @@ FAIL. The eleven runs take about 12 s of simulation together on the RTL
        last column with another mask
    * - ``test=latency``
      - single drops: the heat of phase p reaches the widths of phase p+2 and
-       not those of phase p+1
+       not those of phase p+1; then ``test=page-end-heat``: the heat of the
+       last column's phase 15 (die 0) and phase 14 (die 1) in the widths of
+       the next page's phase 0, measured at ``fire_line`` (fire pulse 107
+       cycles for both, against 100 without that heat)
+   * - ``test=trip-all``
+     - the thermal trip (``test=trip``, ``trip-idle``, ``trip-reset`` and
+       ``trip-limit`` in one run): the edge that sets each bit, the last pulse
+       and the first silent slot, a trip at the end of a page and before a
+       core reset, and TRIP_LIMIT written during an idle step
 
 Transfers cut by a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -106,6 +125,72 @@ of 2,048 / 4 + 16 cycles). It stays out of the sign-off and of CI. The first
 run printed ``FIGURE column_cycles 8448`` and BENCH PASS, and took 14 s in all
 with 4 threads.
 
+SRAM schedule
+-------------
+
+No macro may be enabled in a cycle without a read or write that the
+schedule asks for. ``bench/sram_schedule_check.sv`` binds a checker to every
+macro port and compares its functional enable, read or write and address with
+the schedule in every cycle of its clock, outside BIST and from the first core
+reset on. It reads the timebase, the slot's step and map flags, INIT, the
+stream handshake and the register port's table requests, never a unit's own
+enable logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - expected access
+   * - line buffer, read
+     - die maps in the slot, cycles 5 to 68, word = cycle - 5; the word must
+       stand in the fire logic three cycles later
+   * - line buffer, write
+     - a stream word accepted for the die two cycles before, at its column and
+       word
+   * - table, mapper read
+     - die 2j in cycle 5+4t, die 2j+1 in cycle 6+4t, word {die, phase+1, t};
+       the word must stand in the die's entry register three cycles later
+   * - table, register access
+     - only while the pair's table request is high: one read of the
+       requested word, and for a write then one write
+   * - bank, port A
+     - the die steps in the slot, node n in cycle n (plus 256 for die 2j+1 at
+       four lanes); the word must reach the lane three cycles later
+   * - bank, port B
+     - the step's write-back in cycles 7 to 262, or INIT writing each word
+       once with {0, AMBIENT}
+
+The sign-off's bench may not reach inside the design, so the check runs beside
+it: ``make sram-schedule`` runs every run of ``design.json`` with it in the
+simulator, and ``make sram-schedule-case`` applies each mutant of
+``tests/cases/sram_schedule/`` (a macro enabled once outside its schedule: a
+table or line-buffer read one cycle past the window, a second table read in a
+register transfer, a table write without its read, an extra bank read or
+write-back, an INIT word written twice) and passes only when the check fails
+the run with its own message. Both run in CI. The check takes the slot flags
+as given, so a fault that moves them moves the expectation too. It does not
+judge the data of step write-backs and stream writes, the column bits of a
+line-buffer read address, or enables behind a closed clock gate.
+
+Table resets
+------------
+
+A core reset asserts at any time, and the tables' contents must survive it.
+``make check-table-reset`` reads the synthesized and the final netlist and
+traces every functional pin of each table macro, the enable of its root clock
+gate, and the clocks of the registers on its pins back to their flops. It
+fails on any of those flops with an asynchronous clear or preset in use, on
+an A_BIST_EN that is not driven from one flop through buffers, and on
+anything that it cannot resolve. The BIST pins act only while A_BIST_EN is 1,
+whose flop resets to its idle value 0, and are reported as not checked. On
+the netlist of the RTL before release 1.2's change it fails 60 items (``me``,
+``we``, ``addr`` and ``en_table`` of each pair), and on the netlist
+synthesized before the pin registers lost their own enable gates it fails
+104 items, the gates' enables coming from ``slot_cycle``, ``map_die`` and
+``table_busy``. ``make check-table-reset-case`` holds it to a small bad
+netlist with three faulty tables and a clean one with four. CI runs it on the
+synthesized netlist.
+
 Scan shift simulation
 ---------------------
 
@@ -139,13 +224,17 @@ while ``make check-scan`` printed::
 Mutants and coverage
 --------------------
 
-The sign-off's mutants check catches 30 of 30 mutants over all modules and 19
-of 20 in control logic. The survivor is a valid strobe in the pulse-width
-datapath stuck at 1 (``rtl/pulse_width.v``), which rewrites the last zone's
-widths with the same values until the slot ends. It differs only when DROOP,
-a knot or CURVE_BASE is written while a step computes the widths, and the
-interface leaves that outcome free, so no test within the specification can
-catch it. Coverage reaches 98.8% of lines and 97.5% of branches.
+The sign-off's mutants check catches 30 of 30 mutants over all modules and 18
+of 20 in control logic on release 1.2's RTL (sign-off of the sources at commit
+``836d9f8``). One survivor is a valid strobe in the pulse-width datapath stuck
+at 1 (``rtl/pulse_width.v``), which rewrites the last zone's widths with the
+same values until the slot ends. It differs only when DROOP, a knot or
+CURVE_BASE is written while a step computes the widths, and the interface
+leaves that outcome free, so no test within the specification can catch it.
+The other is the BIST controller's pass counter without its reset
+(``rtl/mbist.v``). Every BIST start loads the counter before any use of it, so
+no output differs and no test can catch it. Coverage reaches 98.9% of lines
+(897 of 907) and 97.5% of branches (462 of 474).
 
 Known weaknesses
 ----------------
