@@ -75,7 +75,10 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -appl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# Routing in the crowded centre of the die cost up to 1.1 ns of the slack that
+# the repairs before it saw, on the register read multiplexer and the lanes'
+# step flags, so those repairs keep 0.4 ns in hand.
+export SETUP_SLACK_MARGIN = 0.4
 
 # routing
 export SKIP_REPORT_METRICS = 1
