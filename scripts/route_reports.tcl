@@ -28,8 +28,13 @@ if {$corner eq "slow"} {
 
 # parasitics first, so that the port budgets count from the mean clock
 # arrival over the extracted wires, as in sign-off
+# The kit's rules are nominal. Sign-off reads the slow corner at 1.12 times
+# their capacitance and the fast corner at 0.88 times, and so does this check.
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set ::env(RCX_RULES) $platform/rcx_patterns.rules
+set ::env(RESULTS_DIR) $reports
+source flow/corner_rules.tcl
+extract_parasitics -for_timing -ext_model_file [expr {$corner eq "slow" ? $::slow_rules : $::fast_rules}]
 
 # constraints as the flow reads them after the tree
 # A constraint that names an object the design lacks is reported while the
