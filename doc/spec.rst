@@ -516,9 +516,10 @@ Lanes and size
 
 The block is built at eight lanes, because only eight lanes give the 4,352-cycle
 column that defines full load. Synthesis at the slow corner gives the counts
-below (record ``runs/01-synthesis.rst``). The estimator lanes came out smaller
-and the pulse-width datapaths larger than the plan's estimates, and the total is
-within 4% of the planned 112,000 cells.
+below, at eight lanes for release 1.2 and at four for the trial netlist (run
+record *Trial synthesis at eight and four lanes*). The estimator lanes came out smaller and the pulse-width
+datapaths larger than the plan's estimates, and the total is within 2% of the
+planned 112,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -528,9 +529,9 @@ within 4% of the planned 112,000 cells.
      - flops
      - flops behind a clock gate
    * - 8
-     - 108,435
-     - 19,214
-     - 98.8%
+     - 109,913
+     - 19,455
+     - 99.0%
    * - 4
      - 85,202
      -
@@ -596,8 +597,8 @@ memory is open.
 Clock distribution
 ^^^^^^^^^^^^^^^^^^
 
-``clk`` enters at the north centre of the strip and reaches 19,125 registers
-and 20 macros through the 38 root gates, 3,181 leaf gates and the 130 or so
+``clk`` enters at the north centre of the strip and reaches 19,366 registers
+and 20 macros through the 38 root gates, 3,191 leaf gates and the 130 or so
 registers of the shared units that no gate holds. A root gate drives one
 unit of one slice, whose sinks lie within about 300 um of their centre, so
 the layout places each root gate at the centre of the sinks that it drives
@@ -609,20 +610,21 @@ the register clock pins at the slow corner, with leaves of at most eight
 sinks within 60 um (the kit's fanout limit) and a skew bound of 0.25 ns, and
 it balances every gated branch against the rest. Each leaf gate stands at the
 centre of the registers that it clocks. Where they lie close enough, the gate
-drives them itself (2,291 of the 3,181 leaf gates), and the others have a
-buffer below them. Every level above the registers' own nets asks for a
-non-default rule with wider spacing, which global routing drops where it
-needs the room. The farthest register lies 3.6 mm from the pin along the
-routes. The tree gives 2.4 to 2.7 ns of insertion at the slow corner after
-it is built and, with routed wires, 2.70 to 3.23 ns at the slow corner and
-1.08 to 1.42 ns at the fast one, with a skew of 0.53 and 0.34 ns. The latest
-registers are lane registers whose leaf gate drives them directly. The
-registers of each port lie within 0.3 ns of the mean arrival, as the port
-budgets require (at most 0.21 ns, the ``fire_`` registers at the slow
-corner). ``reg_clk`` has its own tree of 89 registers at the register port,
-about 0.5 ns deep. The clock-pin slew reaches 142 ps at the typical corner,
-against the sign-off limit of 150 ps, so a change that moves the tree must be
-signed off again for it.
+drives them itself, and the others have a buffer below them. Every level
+above the registers' own nets asks for a non-default rule with wider spacing,
+which global routing drops where it needs the room. A clock port drives at
+most eight first-level buffers; where the tree builder hangs more on it, they
+go behind buffers of eight at the centre of each group. In release 1.2 the
+tree gives 2.59 to 2.86 ns of insertion at the slow corner after it is built
+and, with routed wires, 3.29 to 4.54 ns at the slow corner and 1.48 to
+2.25 ns at the fast one, with a skew of 1.26 and 0.77 ns (release 1.1: 2.70
+to 3.23 ns and 1.08 to 1.42 ns, 0.53 and 0.34 ns). The port budgets assume
+the registers of each port within 0.3 ns of the mean arrival. Release 1.1
+kept them within 0.21 ns; release 1.2's routed tree leaves the ``fire_``
+registers up to 0.45 ns from it at the slow corner. ``reg_clk`` has its own
+tree of 89 registers at the register port, about 0.6 ns deep. The clock-pin
+slew reaches 137 ps at the typical corner, against the sign-off limit of
+150 ps, so a change that moves the tree must be signed off again for it.
 
 A trunk drawn from the pin to the centre of each slice, with the tree below
 it only, would cut the insertion by about 0.3 ns, but the tree builder then

@@ -215,3 +215,25 @@ specification's uncertainty. Area is the cell area without macros.
      - -
      - 0
      - 2.378
+   * - ``15-release-1.2-run.rst``
+     - ``edbfe87`` (run 4)
+     - release 1.2 as a new run: the four mends, the table's pin registers
+       without enable gates; setup missed on the register read
+       multiplexer; taken out
+     - -0.780
+     - -
+     - -0.140
+     - -
+     - 0
+     - -
+   * - ``15-release-1.2-run.rst``
+     - ``a3b5995`` (run 8)
+     - release 1.2: repairs before routing keep 0.4 ns in hand, clock ports'
+       loads behind buffers of eight; whole sign-off passes (29 checks); own
+       checks: port registers (0.452 ns) and outline sizing (63.7%) fail
+     - +0.155
+     - 0
+     - +0.059
+     - -
+     - 0
+     - 2.412
