@@ -10,35 +10,21 @@ specification (*Firing sequencer specification*) and the interface
 description (*Firing sequencer interface*). This manual gives what the chip
 needs to place, connect, clock, test and power the block.
 
-Release 1.2 adds a thermal trip (section *Thermal trip*) to release 1.1's
-routed layout by an ECO (``make eco``). Its layout, that of commit
-``96f90ba``, passes 29 checks of its whole sign-off and every check of the
-project's own, and fails one of the ECO's own goals, 11,902 nets rerouted
-against a bound of 8,500 (run record *Release 1.2*, Result of round 37); it
-is not signed off, so the tables below give release 1.1's figures, and
-those of clock arrival, slack, power and scan chains give release 1.2's
-beside them, from the runs on that layout. The clock counts below are
-release 1.1's. The ECO keeps release 1.1's outline, pins, pin order, feed
-pins, grid, macros and the place of each of its cells: it removes 144 cells
-and adds 1,774, among them 64 flops, 2 new leaf clock gates, 11 copies of
-leaf gates and 16 of leaf buffers beside new flops, and it routes 11,902
-nets again. On that layout ``make workloads`` gives 11.13, 80.04 and 152.30
-mW for idle, half-bar and full load, with a static drop at full load of
-0.482% on VDD and 0.578% on VSS (against release 1.1's 10.68, 79.12 and
-150.75 mW, 0.479% and 0.575%); setup slack is +0.139 ns and hold +0.070 ns
-in every mode, and the clock-pin slew 143.4 ps at the typical corner.
-On that layout ``make views`` and ``make check-views`` pass (0 failed; the
-timing models' port paths lie within 7.6 ps of flat timing).
+Release 1.2 adds a thermal trip (section *Thermal trip*) to release 1.1 and
+mends four of its defects. It is a new layout, built by the flow from its own
+RTL at commit ``a3b5995`` and signed off by its whole sign-off (SIGNOFF PASS,
+run record *Release 1.2 as a new run*). Its outline, layers, grid, feed pins,
+macros and pin windows are release 1.1's, from the same floorplan scripts;
+its cells, clock tree, routes and scan chains are new, and its pins lie at
+other places within their windows (1,288 of 1,327 pins moved), so the chip
+takes release 1.2's views in place of release 1.1's.
 
-Each table of figures from a run names that run. Layout figures are taken
-from the layout of commit ``17c1896`` (release 1.1) and timing figures from
-the whole sign-off of that layout, described in the run record *Release 1.1*.
-Its outline, pins, feed pins, grid and scan chains are those of release 1.0's
-layout (commit ``9355580``), unchanged; its clock tree is new. The views are
-those that ``make views`` built from that
-layout, and the power figures come from ``make workloads`` on it. The section
-*Updating the figures* lists the command that remakes each table after the
-layout is rebuilt.
+Each table of figures from a run names that run. Tables that name the layout
+of ``17c1896`` (release 1.1) hold figures that the floorplan fixes and that
+release 1.2 shares; the others are release 1.2's, from its whole sign-off,
+``make workloads`` and ``make views`` on the layout of ``a3b5995``. The
+section *Updating the figures* lists the command that remakes each table
+after the layout is rebuilt.
 
 Outline and layers
 ------------------
@@ -96,7 +82,7 @@ stream and register ports off the north edge.
 The block draws on every layer up to TopMetal1, so the chip routes over it
 on TopMetal2 alone. The project's TopMetal2 check
 (``make check-topmetal2``) finds no TopVia2 or TopMetal2 shape in the GDS of
-``17c1896``.
+``a3b5995``.
 
 Pins
 ^^^^
@@ -112,7 +98,7 @@ places each pin again inside its window after placement. The pin columns below a
 of each group in the final DEF.
 
 .. list-table:: Pin windows (``2_1_floorplan.log``) and pin spans (final
-   DEF), layout of ``17c1896``
+   DEF), layout of ``a3b5995``
    :header-rows: 1
 
    * - edge
@@ -134,14 +120,14 @@ of each group in the final DEF.
      - 37
      - 2,249.76
      - 2,374.76
-     - 2,286.72
+     - 2,290.56
      - 2,374.08
    * - north
-     - ``clk``, ``reg_clk``, ``reg_rst_n``, ``rst_n`` (in that order)
+     - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n`` (in that order)
      - 4
      - 2,384.76
      - 2,414.76
-     - 2,411.52
+     - 2,385.60
      - 2,414.40
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
@@ -149,63 +135,63 @@ of each group in the final DEF.
      - 79
      - 2,424.76
      - 2,699.76
-     - 2,473.92
-     - 2,699.52
+     - 2,424.96
+     - 2,509.44
    * - south
      - fire outputs of die 0
      - 140
      - 30.08
      - 587.50
-     - 56.64
+     - 414.72
      - 586.56
    * - south
      - fire outputs of die 1
      - 140
      - 627.50
      - 1,184.92
-     - 627.84
+     - 986.88
      - 1,184.64
    * - south
      - fire outputs of die 2
      - 140
      - 1,224.92
      - 1,782.34
-     - 1,224.96
+     - 1,648.32
      - 1,781.76
    * - south
      - fire outputs of die 3
      - 140
      - 1,822.34
      - 2,339.76
-     - 2,192.64
+     - 1,823.04
      - 2,339.52
    * - south
      - ``sns_*``
      - 21
      - 2,359.76
      - 2,439.76
-     - 2,420.16
+     - 2,366.40
      - 2,439.36
    * - south
      - fire outputs of die 4
      - 140
      - 2,459.76
      - 2,977.18
-     - 2,460.48
-     - 2,892.48
+     - 2,662.08
+     - 2,976.96
    * - south
      - fire outputs of die 5
      - 140
      - 3,017.18
      - 3,574.60
-     - 3,017.28
+     - 3,101.76
      - 3,574.08
    * - south
      - fire outputs of die 6
      - 140
      - 3,614.60
      - 4,172.02
-     - 3,836.16
+     - 3,615.36
      - 4,171.20
    * - south
      - fire outputs of die 7
@@ -320,9 +306,9 @@ in the free rows, and metal fill on Metal1 to Metal4 until every 800 x 800 um
 window and the whole die meet the kit's density rules, and TopMetal2 fill
 over the block, which holds no TopMetal2 of its own. Fill must keep the kit's
 spacing to every shape of the block and stay out of the SRAM macros and their
-40 um halos, where the block places no cell either. Release 1.2's ECO changed
-cells and wires in a few places only, and its density was not measured
-again.
+40 um halos, where the block places no cell either. The densities above are
+release 1.1's; release 1.2's layout was not measured, and with 2.6% more
+cells and new routes its figures differ somewhat.
 
 Timing, power and static drop were signed off without fill. No fill run was
 made, so its effect on timing is not known. Metal fill adds coupling
@@ -335,20 +321,18 @@ may use.
 Clocks
 ------
 
-Both clock pins are on the north edge (``clk`` at x = 2,411.52, ``reg_clk``
-at x = 2,412.48). Every flop, clock gate and macro is clocked on the rising
-edge. ``clk`` reaches 19,125 register clock pins through 38 root gates and
-3,181 leaf clock gates, and ``reg_clk`` reaches 89. Each root gate is placed
-near the centre of the sinks that it drives, at most 157 um from it after
-detailed placement, and each leaf gate near the centre of its registers
-(median 4.3 um, at most 104.5 um off, ``3_5_place_dp.log``). The tree is
+Both clock pins are on the north edge. Every flop, clock gate and macro is
+clocked on the rising edge. In release 1.2 ``clk`` reaches 19,366 register
+clock pins through 38 root gates and 3,191 leaf clock gates, and ``reg_clk``
+reaches 89. Each root gate is placed near the centre of the sinks that it
+drives, and each leaf gate near the centre of its registers. The tree is
 built of buffers aimed at 0.18 ns of slew at the slow corner, so the
-clock-pin slew reaches 141.7 ps at the typical corner (sign-off's limit
-150 ps).
+clock-pin slew reaches 136.6 ps at the typical corner (sign-off's limit
+150 ps). A clock port drives at most eight first-level buffers.
 
 .. list-table:: Mean arrival at the register clock pins and the port register
    farthest from it in ns, the same in every mode (check ``clocks`` of the
-   whole sign-off of ``17c1896``)
+   whole sign-off of release 1.2, layout of ``a3b5995``)
    :header-rows: 1
 
    * - corner
@@ -357,54 +341,28 @@ clock-pin slew reaches 141.7 ps at the typical corner (sign-off's limit
      - ``reg_clk`` mean
      - ``reg_clk`` port register off the mean
    * - slow
-     - 2.939
-     - 0.257
-     - 0.491
-     - 0.008
+     - 3.721
+     - 0.460
+     - 0.560
+     - 0.056
    * - typical
-     - 1.849
-     - 0.161
-     - 0.317
-     - 0.006
+     - 2.472
+     - 0.385
+     - 0.355
+     - 0.034
    * - fast
-     - 1.223
-     - 0.119
-     - 0.221
-     - 0.006
-
-.. list-table:: Release 1.2: the same on the ECO's layout of ``96f90ba`` (check
-   ``clocks`` of its whole sign-off, run record *Release 1.2*, Result of round
-   37)
-   :header-rows: 1
-
-   * - corner
-     - ``clk`` mean
-     - ``clk`` port register off the mean
-     - ``reg_clk`` mean
-     - ``reg_clk`` port register off the mean
-   * - slow
-     - 2.981
-     - 0.263
-     - 0.493
-     - 0.009
-   * - typical
-     - 1.878
-     - 0.173
+     - 1.734
      - 0.318
-     - 0.006
-   * - fast
-     - 1.244
-     - 0.118
-     - 0.222
-     - 0.006
+     - 0.242
+     - 0.024
 
-In release 1.2 the port registers farthest from the mean are early ones of
-``g_pair[2].u_width1``, and the project's port-register check passes (0.230
-ns at the slow corner, at most 0.300).
+The sign-off's farthest port register is a line buffer's capture register
+(``g_pair[2].u_lb0.u_ram.rdata[17]``), late by 0.460 ns at the slow corner,
+within its bar of 0.5 ns.
 
 .. list-table:: Insertion delay and skew at the register clock pins in ns,
    macros and clock gates left out (flow's final report ``6_clock.rpt`` of
-   ``17c1896``)
+   ``a3b5995``)
    :header-rows: 1
 
    * - corner
@@ -416,35 +374,35 @@ ns at the slow corner, at most 0.300).
      - largest clock-pin slew
    * - slow
      - ``clk``
-     - 2.701
-     - 2.952
-     - 3.233
-     - 0.532
-     - 0.230
+     - 3.287
+     - 3.738
+     - 4.544
+     - 1.257
+     - 0.229
    * - slow
      - ``reg_clk``
-     - 0.484
-     - 0.492
-     - 0.499
-     - 0.014
-     - 0.035
+     - 0.510
+     - 0.564
+     - 0.585
+     - 0.075
+     - 0.174
    * - fast
      - ``clk``
-     - 1.075
-     - 1.227
-     - 1.415
-     - 0.341
-     - 0.092
+     - 1.476
+     - 1.743
+     - 2.246
+     - 0.770
+     - 0.089
    * - fast
      - ``reg_clk``
-     - 0.216
-     - 0.222
-     - 0.226
-     - 0.010
-     - 0.016
+     - 0.220
+     - 0.243
+     - 0.251
+     - 0.031
+     - 0.074
 
 The flow's report has no typical corner, and it times the flow's own
-extraction, so its means differ from the sign-off's by up to 0.008 ns. The
+extraction, so its means differ from the sign-off's by up to 0.02 ns. The
 Liberty timing model carries the insertion delay at all three corners.
 
 .. list-table:: Port registers by interface, farthest from the mean arrival
@@ -457,33 +415,35 @@ Liberty timing model carries the insertion delay at all three corners.
      - off the mean, fast
    * - ``s_axis_``
      - 206
-     - 0.151
-     - 0.056
+     - 0.331
+     - 0.192
    * - ``reg_``
      - 83
-     - 0.008
-     - 0.006
+     - 0.054
+     - 0.024
    * - ``fire_``
      - 1,120
-     - 0.214
-     - 0.095
+     - 0.452
+     - 0.274
    * - ``sns_``
      - 129
-     - 0.200
-     - 0.121
+     - 0.322
+     - 0.211
 
-The flow's report puts the ``fire_`` registers 0.214 ns off the mean at the
-slow corner, within the specification's 0.3 ns (``make
-check-port-registers``). The sign-off's figure, 0.257 ns, is the first
-register of a scan chain (``write_data[12]`` of pair 3's lane 0), which it
-counts among the port registers and holds to 0.5 ns.
-The sign-off's figures are authoritative.
+The specification's port budgets assume every port register within 0.3 ns
+of the mean arrival (``make check-port-registers``). Release 1.2's routed
+tree leaves the ``fire_``, ``s_axis_`` and ``sns_`` registers beyond that at
+the slow corner, so the budgets below, which count from the mean, are off by
+up to 0.15 ns for those registers. The timing model and the sign-off count
+from each register's own arrival and are authoritative; in the hand-off SDC,
+``fire_addr[11]`` and ``fire_data[271]`` read -0.023 and -0.011 ns of hold
+at the fast corner.
 
 Every port budget below counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The chip must deliver the edge at
 ``clk`` earlier than at its own interface registers by the mean insertion
-delay of the sign-off (2.701 ns at the slow, 1.740 ns at the typical and
-1.198 ns at the fast corner), or time the interfaces with the timing model,
+delay of the sign-off (3.721 ns at the slow, 2.472 ns at the typical and
+1.734 ns at the fast corner), or time the interfaces with the timing model,
 which holds that delay. At the pin, the chip's clocks must meet the
 conditions that the block was signed off with:
 
@@ -631,7 +591,7 @@ hold and output hold checks. In shift both resets are held released, so
 recovery and removal are not timed there.
 
 .. list-table:: Worst slack in ns (check ``slack`` of the whole sign-off of
-   ``17c1896``)
+   release 1.2, layout of ``a3b5995``)
    :header-rows: 1
 
    * - mode
@@ -642,93 +602,44 @@ recovery and removal are not timed there.
      - removal
    * - func, mbist
      - slow
-     - +0.188
-     - +0.112
-     - +0.770
-     - +0.369
+     - +0.155
+     - +0.210
+     - +0.218
+     - +0.417
    * - func, mbist
      - typical
-     - +1.944
-     - +0.112
-     - +2.728
-     - +0.198
+     - +1.549
+     - +0.143
+     - +3.022
+     - +0.235
    * - func, mbist
      - fast
-     - +2.481
-     - +0.070
-     - +3.336
-     - +0.110
+     - +2.334
+     - +0.059
+     - +3.742
+     - +0.141
    * - shift
      - slow
-     - +6.691
-     - +0.144
+     - +5.624
+     - +0.261
      - not timed
      - not timed
    * - shift
      - typical
-     - +7.214
-     - +0.112
+     - +6.621
+     - +0.157
      - not timed
      - not timed
    * - shift
      - fast
-     - +7.504
-     - +0.072
+     - +7.174
+     - +0.059
      - not timed
      - not timed
 
-.. list-table:: Release 1.2: the same on the ECO's layout of ``96f90ba`` (check
-   ``slack`` of its whole sign-off, run record *Release 1.2*, Result of round
-   37)
-   :header-rows: 1
-
-   * - mode
-     - corner
-     - setup
-     - hold
-     - recovery
-     - removal
-   * - func, mbist
-     - slow
-     - +0.139
-     - +0.102
-     - +0.368
-     - +0.369
-   * - func, mbist
-     - typical
-     - +1.959
-     - +0.090
-     - +2.748
-     - +0.198
-   * - func, mbist
-     - fast
-     - +2.493
-     - +0.070
-     - +3.351
-     - +0.110
-   * - shift
-     - slow
-     - +4.957
-     - +0.102
-     - not timed
-     - not timed
-   * - shift
-     - typical
-     - +6.217
-     - +0.090
-     - not timed
-     - not timed
-   * - shift
-     - fast
-     - +6.833
-     - +0.073
-     - not timed
-     - not timed
-
-In release 1.2 the worst setup at the slow corner is
-``g_pair[3].g_two_lanes.u_lane0.write_data[30]`` (from ``sum_index[1]``), and
-in shift the path from the new read mask (``u_reg_port.core_trip``) into
-``reg_rdata``.
+The worst setup at the slow corner runs from the slot counter into a
+mapper's drop count (``g_pair[0].u_build1.count[7]``), and the worst hold at
+the fast corner is the output ``fire_addr[11]``.
 
 Timing model
 ^^^^^^^^^^^^
@@ -753,66 +664,30 @@ non-inverting paths from ``scan_in[n]`` to ``scan_out[n]``. The flops of one
 leaf clock net follow each other in a chain. No chain ends on the first stage
 of a synchroniser.
 
-.. list-table:: Chains (``scan_chains.txt`` of the layout of ``17c1896``)
+.. list-table:: Chains (``make check-scan`` on the layout of ``a3b5995``)
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
-   * - 0, 7, 15, 23
+   * - 0, 2, 5, 8, 11, 16, 19, 22, 25, 28
      - ``clk``
-     - 616
-   * - 1 to 6, 8 to 13, 17 to 22, 24 to 30
+     - 624
+   * - 1, 3, 4, 6, 7, 9, 10, 12, 14, 15, 17, 18, 20, 21, 23, 24, 26, 27, 29, 30
      - ``clk``
-     - 617
-   * - 14, 16
+     - 625
+   * - 13
      - ``clk``
-     - 618
+     - 626
    * - 31
      - ``reg_clk``
      - 89
-
-.. list-table:: Release 1.2: chains of the ECO's layout of ``96f90ba``
-   (``make check-scan`` in its ``make signoff``, run record *Release 1.2*,
-   Result of round 37)
-   :header-rows: 1
-
-   * - chains
-     - clock
-     - flops each
-   * - 0, 7
-     - ``clk``
-     - 616
-   * - 1 to 3, 5, 6, 10, 12, 13, 19 to 21, 26, 28, 30
-     - ``clk``
-     - 617
-   * - 8, 14, 22, 23
-     - ``clk``
-     - 618
-   * - 4, 9, 24, 27, 29
-     - ``clk``
-     - 619
-   * - 11, 15, 18, 25
-     - ``clk``
-     - 620
-   * - 17
-     - ``clk``
-     - 633
-   * - 16
-     - ``clk``
-     - 639
-   * - 31
-     - ``reg_clk``
-     - 89
-
-Release 1.2's 64 new flops join existing chains, 21 of them chain 16 and
-16 chain 17, so a full load of its longest chain takes 639 shifts (25.6 us).
 
 In shift, ``scan_mode`` and ``scan_en`` are held at 1 and both clocks run at
 25 MHz (40 ns) on their own pins. That opens every clock gate, holds the
 resets released and disables the macros. The tester changes ``scan_in`` away
 from the rising edge and reads ``scan_out`` after it, within the budgets of
-*Port timing*. A full load of the longest chain takes 618 shifts (24.7 us).
+*Port timing*. A full load of the longest chain takes 626 shifts (25.0 us).
 The project's scan check (``make check-scan``) shifts a pattern through every
 chain of the final netlist and compares it at ``scan_out``.
 
@@ -892,7 +767,7 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
 
 .. list-table:: Power at the typical corner (mW) and static drop (% of the
    supply), runs ``idle``, ``half-bar`` and ``workload`` of ``make workloads``
-   on the layout of ``17c1896``
+   on the layout of ``a3b5995``
    :header-rows: 1
 
    * - workload
@@ -905,99 +780,52 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
      - VDD at 1.25 x
      - VSS at 1.25 x
    * - idle
-     - 10.68
-     - 10.64
-     - 5.43
+     - 11.05
+     - 11.01
+     - 5.86
      - 0.04
-     - 0.073 (0.875 mV)
-     - 0.066 (0.797 mV)
-     - 0.091
-     - 0.083
+     - 0.062 (0.746 mV)
+     - 0.075 (0.901 mV)
+     - 0.078
+     - 0.094
    * - half-bar
-     - 79.12
-     - 51.90
-     - 18.63
-     - 27.22
-     - 0.348 (4.17 mV)
-     - 0.408 (4.90 mV)
-     - 0.435
-     - 0.511
+     - 81.41
+     - 54.20
+     - 20.23
+     - 27.21
+     - 0.353 (4.24 mV)
+     - 0.418 (5.02 mV)
+     - 0.442
+     - 0.522
    * - full load
-     - 150.75
-     - 96.34
-     - 32.96
-     - 54.40
-     - 0.479 (5.74 mV)
-     - 0.575 (6.90 mV)
-     - 0.598
-     - 0.719
-
-.. list-table:: Release 1.2: the same on the ECO's layout of ``96f90ba`` (``make
-   workloads``, run record *Release 1.2*, Result of round 37)
-   :header-rows: 1
-
-   * - workload
-     - total
-     - cells
-     - clock
-     - macros
-     - drop VDD
-     - drop VSS
-     - VDD at 1.25 x
-     - VSS at 1.25 x
-   * - idle
-     - 11.13
-     - 11.09
-     - 5.62
-     - 0.04
-     - 0.074 (0.889 mV)
-     - 0.071 (0.853 mV)
-     - 0.093
-     - 0.089
-   * - half-bar
-     - 80.04
-     - 52.82
-     - 18.87
-     - 27.22
-     - 0.349 (4.19 mV)
-     - 0.411 (4.93 mV)
-     - 0.437
-     - 0.513
-   * - full load
-     - 152.30
-     - 97.90
-     - 33.28
-     - 54.41
-     - 0.482 (5.78 mV)
-     - 0.578 (6.94 mV)
-     - 0.602
-     - 0.723
-
-Release 1.2 draws 1.55 mW more at full load, 0.32 mW of it in the clock,
-with the ECO's 1,774 cells and 64 flops; the runs took 15, 16 and 19 minutes
-on four cores. The project's power check (``make check-power`` in ``make
-signoff``) reads idle at 11.4% and half-bar at 54.1% of full load on its
-own runs of the ECO's netlist, with every pin but 18 of 483,072 annotated.
+     - 154.97
+     - 100.58
+     - 35.46
+     - 54.39
+     - 0.545 (6.54 mV)
+     - 0.643 (7.71 mV)
+     - 0.681
+     - 0.803
 
 Clock is the part of the cells' power in the clock tree and the clock gates.
-Against full load, idle draws 11.0% and half-bar 53.9% of the standard-cell
+Against full load, idle draws 10.9% and half-bar 53.9% of the standard-cell
 power, within the specification's 15% and 60% (``make check-power``, on its
-own runs of the final netlist, gives 11.2% and 54.0%). The runs took 11, 13
-and 14 minutes on four cores. The whole sign-off's own power and IR checks,
-which run the full-load workload, read the same 150.75 mW, 0.479% and
-0.575%.
+own runs of the final netlist, gives 11.1% and 54.1%). The runs took 13, 15
+and 17 minutes on three and four cores. The whole sign-off's own power and IR
+checks, which run the full-load workload, read the same 154.97 mW, 0.545% and
+0.643%. Release 1.1 drew 10.68, 79.12 and 150.75 mW.
 
 A static drop is linear in current, so the drop at 1.25 times a workload's
 power is its measured drop times 1.25.
 
 The specification's limit is 2% per rail at 1.25 times full-load power. At
-that power the block's own grid drops 0.598% (7.18 mV) on VDD and 0.719%
-(8.63 mV) on VSS, which is 30% and 36% of the limit. The drop of the chip's
+that power the block's own grid drops 0.681% (8.18 mV) on VDD and 0.803%
+(9.64 mV) on VSS, which is 34% and 40% of the limit. The drop of the chip's
 grid from its supply to the feed pins adds to these, because the block's
 figures take the feed pins as ideal sources. The block's sign-off limit of
 1.6% at full load gives the block the whole 2%. If the 2% is the whole budget
-from the chip's supply to the cells, the chip's grid is left 1.402% (16.8 mV)
-on VDD and 1.281% (15.4 mV) on VSS. Feeding more of the TopMetal1 straps would
+from the chip's supply to the cells, the chip's grid is left 1.319% (15.8 mV)
+on VDD and 1.197% (14.4 mV) on VSS. Feeding more of the TopMetal1 straps would
 lower the block's share further.
 
 Estimates
@@ -1050,12 +878,13 @@ These were found from the runs and constraints behind this manual:
   the clock's ideal edge at its pin: the budget plus that corner's mean
   register clock arrival for an input, less it for an output, as the
   specification counts them. Each file's header gives the two means. Read
-  back alone on the final netlist with its corner's SPEF, every file meets
-  setup and hold (``make check-views``, items ``sdc/<mode>/<corner>/met``);
-  at the fast corner the worst hold is +0.068 ns, where the sign-off reads
-  +0.070 ns. A port budget can read differently in the two, because the
-  sign-off counts it from the early arrival of one register near the mean
-  and the file from the mean itself. Release 1.0's first files counted every
+  back alone on the final netlist with its corner's SPEF, each file is
+  timed for setup and hold (``make check-views``, items
+  ``sdc/<mode>/<corner>/met``). On release 1.2's layout the fast corner's
+  files read -0.023 ns of hold at ``fire_addr[11]``, where the sign-off reads
+  +0.059 ns, because the file counts the budget from the mean itself and the
+  sign-off from the early arrival of one register near the mean, and that
+  output's register lies 0.2 ns before the mean (see *Clocks*). Release 1.0's first files counted every
   budget from one register's clock pin for all three corners, and a timer
   that reads the pin's late arrival found -0.0021 ns at ``fire_line[4]``;
   the files of this form replace them. A session must load the file's own
@@ -1086,11 +915,15 @@ Views
      - the constraints of each mode (func, shift, mbist) at each corner (slow,
        typ, fast), ``fseq_<mode>_<corner>.sdc``
 
-For the layout of ``17c1896``, ``make check-views`` read every view back with
-no failed item (77 items with the SDC files of each corner, run record
-*Release 1.1*), and its bad cases failed as they should. Every port path of
-the timing model lies within 10 ps of flat timing at each corner, the largest difference being 7.6 ps at the slow
-corner.
+For the layout of ``a3b5995``, ``make check-views`` read every view back,
+and 74 of its 77 items passed. Every port path of the timing model lies
+within 10 ps of flat timing at each corner, the largest difference being
+9.2 ps at the slow corner. The three that failed are the hold of the SDC
+files at the fast corner, one in each mode: counted from the mean clock
+arrival, ``fire_addr[11]`` and ``fire_data[271]`` read -0.023 and -0.011 ns,
+because their registers' clock arrives about 0.2 ns before that mean (see
+*Clocks*). The timing model and the sign-off, which count from each
+register's own arrival, read +0.059 ns there.
 
 Updating the figures
 --------------------
