@@ -265,3 +265,13 @@ Known weaknesses
   input delay of 0 ns, so the protocol is stricter than the timing it protects.
 - ``scan_out`` is not checked by the bench, because the netlist drives it
   once the chains are stitched.
+- The page-end heat test cannot tell a print step from an idle step for a
+  die outside the page's mask in the slot after the page, since both change
+  nothing with its coefficients; only the model comparisons of other runs
+  would. INIT or BIST taking that slot has no test of its own.
+- No test cuts a table write with a core reset, and no simulation can show a
+  reset inside a macro's timing window. The table reset check is structural:
+  it stops at the flops that it finds, so it does not judge reset terms in
+  their D inputs or that the table's gate is open during reset.
+- The register, latency and BIST runs' new parts ran at four lanes only in
+  the simulator, outside the sign-off.
