@@ -707,6 +707,8 @@ periods for setup and four for hold.
 RTL freeze
 ^^^^^^^^^^
 
-The RTL is frozen as of commit ``8813171``. A later change to ``rtl/`` needs
-a reason from a report, a review or a failing test, and the commit that makes
-it names that reason.
+The RTL was frozen as of commit ``8813171`` for releases 1.0 and 1.1.
+Release 1.2's RTL, with the thermal trip and the mends of four defects, is
+frozen as of commit ``836d9f8``. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the commit that makes it names
+that reason.
