@@ -194,6 +194,12 @@ it; sign-off's port-skew bar (0.5 ns) passes at 0.460 ns. The outline is
 release 1.0's, sized for 63% of its netlist, and the die-area goal leaves no
 room to size it for release 1.2's.
 
+The release bars then ran on the same layout, beside CI's dry run (61
+minutes on six threads)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fseq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Every other own check passes: the floorplan and feed points, equivalence of
 the final netlist with the RTL (EQUIVALENT), the SRAM schedule check with all
 twelve runs and its seven mutants, scan (19,455 flops on 32 chains of 89 to
@@ -255,6 +261,10 @@ Before and after
    * - flops behind clock gates
      - 98.8%
      - 99.0%
+
+CI's test command, ``bash .ci/run`` with an empty ``HOME`` in a fresh clone
+of ``0523b33``, passed 13 of 13 steps in 19.3 minutes on eight threads; the
+clone built the same layout and read the route check as above.
 
 Not run on this layout: the kit's extra DRC rules and density (left out of
 the sign-off for a release of this size). The rtl check rests 1,700 of its
