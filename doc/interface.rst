@@ -338,7 +338,8 @@ Requests that meet
    * - a register transfer near the assertion of ``rst_n``
      - a request that the first or second ``reg_clk`` edge after ``rst_n``
        falls samples, before it is acknowledged, may be cut (acknowledged
-       after the core is back, not performed, a read or write so cut
+       after the core is back, not performed, except that a cut table
+       write may leave its word with the new value; a read or write so cut
        returns 0); a read completed in about the two
        ``reg_clk`` cycles before may also return 0. Outside these windows
        the outcome is exact
