@@ -36,7 +36,8 @@ synth:
 
 floorplan: synth
 	$(call stage,floorplan,$(KEYS)/synth $(CONSTRAINTS) $(FLOW_CONFIG) flow/floorplan.tcl flow/macros.tcl flow/scan_replace.tcl \
-	  flow/grid.tcl flow/tracks.tcl flow/layers.tcl,$(RESULTS)/2_floorplan.odb,\
+	  flow/grid.tcl flow/tracks.tcl flow/layers.tcl flow/via_resistance.tcl flow/corner_rules.tcl \
+  $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/parasitics.tcl,$(RESULTS)/2_floorplan.odb,\
 	  mkdir -p $(RESULTS) && cp $(BUILD)/synth/synth.v $(RESULTS)/1_2_yosys.v && \
 	  echo "source $(abspath constraints/func.sdc)" > $(RESULTS)/1_2_yosys.sdc && \
 	  $(FLOW_MAKE) do-1_synth do-floorplan)

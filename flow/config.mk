@@ -81,6 +81,13 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.4
 
 # routing
+# The repairs at global routing reroute the nets that they touch and the nets
+# around them, the clock's among them, which then go round the crowded centre:
+# on one tree the registers' arrivals on global routes spread over 0.38 ns
+# before those repairs and 0.71 ns after them. The tree's routes are kept:
+# timing is repaired before global routing, on wires estimated as extraction
+# finds them, and after detailed routing, on extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 
 # fill

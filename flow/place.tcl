@@ -59,6 +59,49 @@ proc sink_centre {gate} {
   list [expr {round($x / $count)}] [expr {round($y / $count)}]
 }
 
+# registers far from their gate's others
+# Placement may pull one register of a leaf gate far from the gate's other
+# registers, towards its data. The tree builder then drives it over up to 1.3 mm
+# of wire from a buffer that stands where the crowded rows had room, and its
+# clock pin's slew reached 0.28 ns at the slow corner (232 ps at the typical
+# one, sign-off's limit 150 ps) and its arrival the tail of the skew. A register
+# more than 300 um from the middle of its gate's registers, with none of them
+# within 100 um of it, goes to that middle; its data wire is repaired like any
+# other.
+set far_limit [expr {300 * $dbu}]
+set far_near [expr {100 * $dbu}]
+set far_moved 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+  if {[regexp {u_cg_[^.]*\.u_cell$} [$gate getName]]} continue
+  set far_loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set reg [$iterm getInst]
+    if {[[$reg getMaster] isBlock]} continue
+    lassign [$reg getLocation] x y
+    lappend far_loads [list $x $y $reg]
+  }
+  if {[llength $far_loads] < 3} continue
+  set middle [expr {[llength $far_loads] / 2}]
+  set mid_x [lindex [lsort -integer [lmap load $far_loads { lindex $load 0 }]] $middle]
+  set mid_y [lindex [lsort -integer [lmap load $far_loads { lindex $load 1 }]] $middle]
+  foreach load $far_loads {
+    lassign $load x y reg
+    if {abs($x - $mid_x) + abs($y - $mid_y) <= $far_limit} continue
+    set alone 1
+    foreach other $far_loads {
+      lassign $other other_x other_y other_reg
+      if {$other_reg ne $reg && abs($x - $other_x) + abs($y - $other_y) <= $far_near} { set alone 0 }
+    }
+    if {$alone} {
+      $reg setLocation $mid_x $mid_y
+      incr far_moved
+    }
+  }
+}
+puts "registers far from their leaf gate's others: $far_moved moved to the middle"
+
 # leaf gates at their registers
 # A leaf gate goes to the centre of the registers that it clocks, so that its
 # own net is short and the tree below it starts where its registers are.
