@@ -237,3 +237,15 @@ specification's uncertainty. Area is the cell area without macros.
      - -
      - 0
      - 2.412
+   * - ``16-release-1.2-clock-tree.rst``
+     - ``6278caf`` (run 7)
+     - release 1.2's clock tree: estimates from the extraction rules, the
+       clock's global routes kept, far registers moved to their gate's
+       others; whole sign-off passes (29 checks); own checks: outline sizing
+       (63.7%) fails; port registers within 0.261 ns; skew 0.674 ns
+     - +0.322
+     - 0
+     - +0.066
+     - -
+     - 0
+     - 2.364
