@@ -605,26 +605,33 @@ the layout places each root gate at the centre of the sinks that it drives
 and its enable flop beside it. The flop's input then crosses up to 2.2 mm of
 the strip, with a whole cycle to do it.
 
-The tree is built from the pin in buffers alone, aimed at 0.18 ns of slew at
+The tree is built from the pin in buffers alone, aimed at 0.21 ns of slew at
 the register clock pins at the slow corner, with leaves of at most eight
 sinks within 60 um (the kit's fanout limit) and a skew bound of 0.25 ns, and
-it balances every gated branch against the rest. Each leaf gate stands at the
-centre of the registers that it clocks. Where they lie close enough, the gate
-drives them itself, and the others have a buffer below them. Every level
-above the registers' own nets asks for a non-default rule with wider spacing,
-which global routing drops where it needs the room. A clock port drives at
-most eight first-level buffers; where the tree builder hangs more on it, they
-go behind buffers of eight at the centre of each group. In release 1.2 the
-tree gives 2.59 to 2.86 ns of insertion at the slow corner after it is built
-and, with routed wires, 3.29 to 4.54 ns at the slow corner and 1.48 to
-2.25 ns at the fast one, with a skew of 1.26 and 0.77 ns (release 1.1: 2.70
-to 3.23 ns and 1.08 to 1.42 ns, 0.53 and 0.34 ns). The port budgets assume
-the registers of each port within 0.3 ns of the mean arrival. Release 1.1
-kept them within 0.21 ns; release 1.2's routed tree leaves the ``fire_``
-registers up to 0.45 ns from it at the slow corner. ``reg_clk`` has its own
-tree of 89 registers at the register port, about 0.6 ns deep. The clock-pin
-slew reaches 137 ps at the typical corner, against the sign-off limit of
-150 ps, so a change that moves the tree must be signed off again for it.
+it balances every gated branch against the rest. Every stage of the layout
+estimates wires from the slow corner's extraction rules and the LEF's cut
+resistance, so that the tree is balanced on the wires that it will have once
+routed, and the repairs at global routing are left out, so that the clock's
+global routes stay as they were first laid. Each leaf gate stands at the
+centre of the registers that it clocks, and a register that placement leaves
+alone more than 300 um from its gate's other registers is moved among them.
+Where they lie close enough, the gate drives them itself, and the others have
+a buffer below them. Every level above the registers' own nets asks for a
+non-default rule with wider spacing, which global routing drops where it
+needs the room. A clock port drives at most eight first-level buffers; where
+the tree builder hangs more on it, they go behind buffers of eight at the
+centre of each group. In release 1.2 the tree gives 2.20 to 2.56 ns of
+insertion at the slow corner after it is built and, with routed wires, 2.25
+to 2.92 ns at the slow corner and 1.01 to 1.41 ns at the fast one, with a
+skew of 0.67 and 0.40 ns (release 1.1: 2.70 to 3.23 ns and 1.08 to 1.42 ns,
+0.53 and 0.34 ns). The registers of each port lie within 0.3 ns of the mean
+arrival, as the port budgets require (at most 0.26 ns, the ``sns_`` registers
+at the slow corner; 0.18 ns at the fast one).
+``reg_clk`` has its own tree of 89 registers at the register port, about
+0.6 ns deep. The clock-pin slew reaches 144 ps at the typical corner, against
+the sign-off limit of 150 ps, so a change that moves the tree must be signed
+off again for it. The run record *Release 1.2's clock tree* gives the causes
+of the earlier spread and the runs.
 
 A trunk drawn from the pin to the centre of each slice, with the tree below
 it only, would cut the insertion by about 0.3 ns, but the tree builder then
