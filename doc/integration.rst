@@ -12,17 +12,18 @@ needs to place, connect, clock, test and power the block.
 
 Release 1.2 adds a thermal trip (section *Thermal trip*) to release 1.1 and
 mends four of its defects. It is a new layout, built by the flow from its own
-RTL at commit ``a3b5995`` and signed off by its whole sign-off (SIGNOFF PASS,
-run record *Release 1.2 as a new run*). Its outline, layers, grid, feed pins,
+RTL at commit ``6278caf`` and signed off by its whole sign-off (SIGNOFF PASS,
+run record *Release 1.2's clock tree*). Its outline, layers, grid, feed pins,
 macros and pin windows are release 1.1's, from the same floorplan scripts;
 its cells, clock tree, routes and scan chains are new, and its pins lie at
-other places within their windows (1,288 of 1,327 pins moved), so the chip
-takes release 1.2's views in place of release 1.1's.
+other places within their windows (1,149 of 1,327 pins at other places than
+in the layout of ``a3b5995``, which an earlier state of this release
+shipped), so the chip takes these views in place of earlier ones.
 
 Each table of figures from a run names that run. Tables that name the layout
 of ``17c1896`` (release 1.1) hold figures that the floorplan fixes and that
 release 1.2 shares; the others are release 1.2's, from its whole sign-off,
-``make workloads`` and ``make views`` on the layout of ``a3b5995``. The
+``make workloads`` and ``make views`` on the layout of ``6278caf``. The
 section *Updating the figures* lists the command that remakes each table
 after the layout is rebuilt.
 
@@ -82,7 +83,7 @@ stream and register ports off the north edge.
 The block draws on every layer up to TopMetal1, so the chip routes over it
 on TopMetal2 alone. The project's TopMetal2 check
 (``make check-topmetal2``) finds no TopVia2 or TopMetal2 shape in the GDS of
-``a3b5995``.
+``6278caf``.
 
 Pins
 ^^^^
@@ -98,7 +99,7 @@ places each pin again inside its window after placement. The pin columns below a
 of each group in the final DEF.
 
 .. list-table:: Pin windows (``2_1_floorplan.log``) and pin spans (final
-   DEF), layout of ``a3b5995``
+   DEF), layout of ``6278caf``
    :header-rows: 1
 
    * - edge
@@ -120,7 +121,7 @@ of each group in the final DEF.
      - 37
      - 2,249.76
      - 2,374.76
-     - 2,290.56
+     - 2,288.64
      - 2,374.08
    * - north
      - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n`` (in that order)
@@ -136,62 +137,62 @@ of each group in the final DEF.
      - 2,424.76
      - 2,699.76
      - 2,424.96
-     - 2,509.44
+     - 2,508.48
    * - south
      - fire outputs of die 0
      - 140
      - 30.08
      - 587.50
-     - 414.72
+     - 292.80
      - 586.56
    * - south
      - fire outputs of die 1
      - 140
      - 627.50
      - 1,184.92
-     - 986.88
+     - 639.36
      - 1,184.64
    * - south
      - fire outputs of die 2
      - 140
      - 1,224.92
      - 1,782.34
-     - 1,648.32
+     - 1,630.08
      - 1,781.76
    * - south
      - fire outputs of die 3
      - 140
      - 1,822.34
      - 2,339.76
-     - 1,823.04
+     - 1,954.56
      - 2,339.52
    * - south
      - ``sns_*``
      - 21
      - 2,359.76
      - 2,439.76
-     - 2,366.40
-     - 2,439.36
+     - 2,360.64
+     - 2,379.84
    * - south
      - fire outputs of die 4
      - 140
      - 2,459.76
      - 2,977.18
-     - 2,662.08
+     - 2,785.92
      - 2,976.96
    * - south
      - fire outputs of die 5
      - 140
      - 3,017.18
      - 3,574.60
-     - 3,101.76
+     - 3,274.56
      - 3,574.08
    * - south
      - fire outputs of die 6
      - 140
      - 3,614.60
      - 4,172.02
-     - 3,615.36
+     - 3,957.12
      - 4,171.20
    * - south
      - fire outputs of die 7
@@ -326,13 +327,13 @@ clocked on the rising edge. In release 1.2 ``clk`` reaches 19,366 register
 clock pins through 38 root gates and 3,191 leaf clock gates, and ``reg_clk``
 reaches 89. Each root gate is placed near the centre of the sinks that it
 drives, and each leaf gate near the centre of its registers. The tree is
-built of buffers aimed at 0.18 ns of slew at the slow corner, so the
-clock-pin slew reaches 136.6 ps at the typical corner (sign-off's limit
+built of buffers aimed at 0.21 ns of slew at the slow corner, so the
+clock-pin slew reaches 144.0 ps at the typical corner (sign-off's limit
 150 ps). A clock port drives at most eight first-level buffers.
 
 .. list-table:: Mean arrival at the register clock pins and the port register
    farthest from it in ns, the same in every mode (check ``clocks`` of the
-   whole sign-off of release 1.2, layout of ``a3b5995``)
+   whole sign-off of release 1.2, layout of ``6278caf``)
    :header-rows: 1
 
    * - corner
@@ -341,28 +342,28 @@ clock-pin slew reaches 136.6 ps at the typical corner (sign-off's limit
      - ``reg_clk`` mean
      - ``reg_clk`` port register off the mean
    * - slow
-     - 3.721
-     - 0.460
-     - 0.560
-     - 0.056
+     - 2.565
+     - 0.264
+     - 0.524
+     - 0.062
    * - typical
-     - 2.472
-     - 0.385
-     - 0.355
-     - 0.034
+     - 1.684
+     - 0.222
+     - 0.332
+     - 0.041
    * - fast
-     - 1.734
-     - 0.318
-     - 0.242
-     - 0.024
+     - 1.167
+     - 0.184
+     - 0.225
+     - 0.029
 
-The sign-off's farthest port register is a line buffer's capture register
-(``g_pair[2].u_lb0.u_ram.rdata[17]``), late by 0.460 ns at the slow corner,
+The sign-off's farthest port register is a sensor sample register
+(``u_sensor_in.g_die[5].sample_q[14]``), late by 0.264 ns at the slow corner,
 within its bar of 0.5 ns.
 
 .. list-table:: Insertion delay and skew at the register clock pins in ns,
    macros and clock gates left out (flow's final report ``6_clock.rpt`` of
-   ``a3b5995``)
+   ``6278caf``)
    :header-rows: 1
 
    * - corner
@@ -374,32 +375,32 @@ within its bar of 0.5 ns.
      - largest clock-pin slew
    * - slow
      - ``clk``
-     - 3.287
-     - 3.738
-     - 4.544
-     - 1.257
-     - 0.229
+     - 2.248
+     - 2.572
+     - 2.922
+     - 0.674
+     - 0.239
    * - slow
      - ``reg_clk``
-     - 0.510
-     - 0.564
-     - 0.585
-     - 0.075
-     - 0.174
+     - 0.480
+     - 0.529
+     - 0.592
+     - 0.112
+     - 0.175
    * - fast
      - ``clk``
-     - 1.476
-     - 1.743
-     - 2.246
-     - 0.770
-     - 0.089
+     - 1.008
+     - 1.168
+     - 1.410
+     - 0.402
+     - 0.097
    * - fast
      - ``reg_clk``
-     - 0.220
-     - 0.243
-     - 0.251
-     - 0.031
-     - 0.074
+     - 0.202
+     - 0.226
+     - 0.255
+     - 0.053
+     - 0.077
 
 The flow's report has no typical corner, and it times the flow's own
 extraction, so its means differ from the sign-off's by up to 0.02 ns. The
@@ -415,35 +416,29 @@ Liberty timing model carries the insertion delay at all three corners.
      - off the mean, fast
    * - ``s_axis_``
      - 206
-     - 0.331
-     - 0.192
+     - 0.109
+     - 0.046
    * - ``reg_``
      - 83
-     - 0.054
-     - 0.024
+     - 0.063
+     - 0.029
    * - ``fire_``
      - 1,120
-     - 0.452
-     - 0.274
+     - 0.249
+     - 0.123
    * - ``sns_``
      - 129
-     - 0.322
-     - 0.211
+     - 0.261
+     - 0.183
 
-The specification's port budgets assume every port register within 0.3 ns
-of the mean arrival (``make check-port-registers``). Release 1.2's routed
-tree leaves the ``fire_``, ``s_axis_`` and ``sns_`` registers beyond that at
-the slow corner, so the budgets below, which count from the mean, are off by
-up to 0.15 ns for those registers. The timing model and the sign-off count
-from each register's own arrival and are authoritative; in the hand-off SDC,
-``fire_addr[11]`` and ``fire_data[271]`` read -0.023 and -0.011 ns of hold
-at the fast corner.
+The specification's port budgets hold while every port register lies within
+0.3 ns of the mean arrival (``make check-port-registers``), as all do.
 
 Every port budget below counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The chip must deliver the edge at
 ``clk`` earlier than at its own interface registers by the mean insertion
-delay of the sign-off (3.721 ns at the slow, 2.472 ns at the typical and
-1.734 ns at the fast corner), or time the interfaces with the timing model,
+delay of the sign-off (2.565 ns at the slow, 1.684 ns at the typical and
+1.167 ns at the fast corner), or time the interfaces with the timing model,
 which holds that delay. At the pin, the chip's clocks must meet the
 conditions that the block was signed off with:
 
@@ -591,7 +586,7 @@ hold and output hold checks. In shift both resets are held released, so
 recovery and removal are not timed there.
 
 .. list-table:: Worst slack in ns (check ``slack`` of the whole sign-off of
-   release 1.2, layout of ``a3b5995``)
+   release 1.2, layout of ``6278caf``)
    :header-rows: 1
 
    * - mode
@@ -602,44 +597,46 @@ recovery and removal are not timed there.
      - removal
    * - func, mbist
      - slow
-     - +0.155
-     - +0.210
-     - +0.218
-     - +0.417
+     - +0.322
+     - +0.170
+     - +1.231
+     - +0.343
    * - func, mbist
      - typical
-     - +1.549
-     - +0.143
-     - +3.022
-     - +0.235
+     - +1.794
+     - +0.119
+     - +3.489
+     - +0.184
    * - func, mbist
      - fast
-     - +2.334
-     - +0.059
-     - +3.742
-     - +0.141
+     - +2.369
+     - +0.066
+     - +3.829
+     - +0.092
    * - shift
      - slow
-     - +5.624
-     - +0.261
+     - +4.999
+     - +0.223
      - not timed
      - not timed
    * - shift
      - typical
-     - +6.621
-     - +0.157
+     - +6.253
+     - +0.139
      - not timed
      - not timed
    * - shift
      - fast
-     - +7.174
-     - +0.059
+     - +6.952
+     - +0.066
      - not timed
      - not timed
 
-The worst setup at the slow corner runs from the slot counter into a
-mapper's drop count (``g_pair[0].u_build1.count[7]``), and the worst hold at
-the fast corner is the output ``fire_addr[11]``.
+The worst setup at the slow corner is a bank macro's read data into its
+capture register (``g_pair[3].u_bank0.a_rdata[12]``), and the worst hold at
+the fast corner is the stream's write data into a line buffer macro
+(``g_pair[2].u_lb0.u_ram.u_mem/A_DIN[1]``); the worst output hold there is
+``reg_rdata[31]`` at +0.182 ns.
 
 Timing model
 ^^^^^^^^^^^^
@@ -664,7 +661,7 @@ non-inverting paths from ``scan_in[n]`` to ``scan_out[n]``. The flops of one
 leaf clock net follow each other in a chain. No chain ends on the first stage
 of a synchroniser.
 
-.. list-table:: Chains (``make check-scan`` on the layout of ``a3b5995``)
+.. list-table:: Chains (``make check-scan`` on the layout of ``6278caf``)
    :header-rows: 1
 
    * - chains
@@ -767,7 +764,7 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
 
 .. list-table:: Power at the typical corner (mW) and static drop (% of the
    supply), runs ``idle``, ``half-bar`` and ``workload`` of ``make workloads``
-   on the layout of ``a3b5995``
+   on the layout of ``6278caf``
    :header-rows: 1
 
    * - workload
@@ -780,52 +777,52 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
      - VDD at 1.25 x
      - VSS at 1.25 x
    * - idle
-     - 11.05
-     - 11.01
-     - 5.86
+     - 10.86
+     - 10.82
+     - 5.85
      - 0.04
-     - 0.062 (0.746 mV)
-     - 0.075 (0.901 mV)
+     - 0.081 (0.971 mV)
+     - 0.062 (0.745 mV)
+     - 0.101
      - 0.078
-     - 0.094
    * - half-bar
-     - 81.41
-     - 54.20
-     - 20.23
-     - 27.21
-     - 0.353 (4.24 mV)
-     - 0.418 (5.02 mV)
-     - 0.442
-     - 0.522
+     - 80.55
+     - 53.35
+     - 19.79
+     - 27.20
+     - 0.366 (4.39 mV)
+     - 0.399 (4.78 mV)
+     - 0.457
+     - 0.498
    * - full load
-     - 154.97
-     - 100.58
-     - 35.46
-     - 54.39
-     - 0.545 (6.54 mV)
-     - 0.643 (7.71 mV)
-     - 0.681
-     - 0.803
+     - 153.85
+     - 99.47
+     - 35.11
+     - 54.38
+     - 0.549 (6.58 mV)
+     - 0.646 (7.75 mV)
+     - 0.686
+     - 0.807
 
 Clock is the part of the cells' power in the clock tree and the clock gates.
-Against full load, idle draws 10.9% and half-bar 53.9% of the standard-cell
+Against full load, idle draws 10.9% and half-bar 53.6% of the standard-cell
 power, within the specification's 15% and 60% (``make check-power``, on its
-own runs of the final netlist, gives 11.1% and 54.1%). The runs took 13, 15
-and 17 minutes on three and four cores. The whole sign-off's own power and IR
-checks, which run the full-load workload, read the same 154.97 mW, 0.545% and
-0.643%. Release 1.1 drew 10.68, 79.12 and 150.75 mW.
+own runs of the final netlist, gives 11.1% and 54.1%). The runs took 13, 16
+and 19 minutes on four cores. The whole sign-off's own power and IR checks,
+which run the full-load workload, read the same 153.85 mW, 0.549% and
+0.646%. Release 1.1 drew 10.68, 79.12 and 150.75 mW.
 
 A static drop is linear in current, so the drop at 1.25 times a workload's
 power is its measured drop times 1.25.
 
 The specification's limit is 2% per rail at 1.25 times full-load power. At
-that power the block's own grid drops 0.681% (8.18 mV) on VDD and 0.803%
-(9.64 mV) on VSS, which is 34% and 40% of the limit. The drop of the chip's
+that power the block's own grid drops 0.686% (8.23 mV) on VDD and 0.807%
+(9.69 mV) on VSS, which is 34% and 40% of the limit. The drop of the chip's
 grid from its supply to the feed pins adds to these, because the block's
 figures take the feed pins as ideal sources. The block's sign-off limit of
 1.6% at full load gives the block the whole 2%. If the 2% is the whole budget
-from the chip's supply to the cells, the chip's grid is left 1.319% (15.8 mV)
-on VDD and 1.197% (14.4 mV) on VSS. Feeding more of the TopMetal1 straps would
+from the chip's supply to the cells, the chip's grid is left 1.314% (15.8 mV)
+on VDD and 1.193% (14.3 mV) on VSS. Feeding more of the TopMetal1 straps would
 lower the block's share further.
 
 Estimates
@@ -915,15 +912,12 @@ Views
      - the constraints of each mode (func, shift, mbist) at each corner (slow,
        typ, fast), ``fseq_<mode>_<corner>.sdc``
 
-For the layout of ``a3b5995``, ``make check-views`` read every view back,
-and 74 of its 77 items passed. Every port path of the timing model lies
+For the layout of ``6278caf``, ``make check-views`` read every view back,
+and all 77 of its items passed. Every port path of the timing model lies
 within 10 ps of flat timing at each corner, the largest difference being
-9.2 ps at the slow corner. The three that failed are the hold of the SDC
-files at the fast corner, one in each mode: counted from the mean clock
-arrival, ``fire_addr[11]`` and ``fire_data[271]`` read -0.023 and -0.011 ns,
-because their registers' clock arrives about 0.2 ns before that mean (see
-*Clocks*). The timing model and the sign-off, which count from each
-register's own arrival, read +0.059 ns there.
+5.5 ps at the slow corner (``fire_data[643]``, setup). Timed with the SDC
+files, every mode meets setup and hold at every corner; at the fast corner
+the worst hold is +0.070 ns.
 
 Updating the figures
 --------------------

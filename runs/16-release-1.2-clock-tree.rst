@@ -253,10 +253,10 @@ Before and after
      - 
      - 0.062%, 0.075%; 0.353%, 0.418%
      - 0.081%, 0.062%; 0.366%, 0.399%
-   * - cells placed without fill
+   * - cells placed (sign-off's figure)
      - 132,741
      - 136,178
-     - 132,227
+     - 132,207
 
 Open
 ----
