@@ -206,6 +206,15 @@ routing, the way from the pin to the root gates shifts by -0.064 to +0.070 ns
 49.11), with 3,515 tree cells (3,863). The repairs add 1,807 hold cells
 (4,651) and 17,649 timing cells (18,011).
 
+The release bars then ran on the same layout (49 minutes on eight
+threads)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fseq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI's test command, ``bash .ci/run`` with an empty ``HOME`` in a fresh clone of
+``3f977b6``, beside the release bars: 13 steps passed, 0 failed, 20.0 minutes.
+
 Before and after
 ----------------
 
