@@ -148,6 +148,17 @@ sign-off's full-load run of ``a3b5995`` (that layout reads 35.72 mW there and
    * - 9
      - as run 7, slew aim 0.20 ns
      - skew 0.708 ns, clock 35.86 mW, slew up to 0.285 ns
+   * - 10
+     - ``6278caf`` with no non-default rule on any clock net (run after the
+       sign-off, from its placement)
+     - skew 0.593 ns, ports 0.153, 0.156, 0.149 ns, setup +0.224, hold
+       +0.080 ns, clock 36.40 mW (35.37 for ``6278caf`` in the same
+       estimate); no clock net then loses a rule in the repairs after
+       routing. Not taken: more clock power
+   * - 11
+     - ``6278caf`` with a skew bound of 0.15 ns in the tree (same)
+     - skew 0.673 ns, clock-pin slew up to 0.325 ns at a bank's read-data
+       register. Not taken
 
 With the estimates from the extraction rules, a slew aim of 0.18 ns (the
 earlier aim, set when the estimates were light) takes a third more tree
@@ -278,7 +289,9 @@ not every figure that the release was held to:
   global routes; detailed routing and the repairs after it, whose
   incremental global routing drops the non-default rule of about 1,000 clock
   nets, add the rest. Repairing after routing without first moving late
-  nets onto faster layers gave the same routed DEF.
+  nets onto faster layers gave the same routed DEF. Without the rule on any
+  clock net (run 10) the skew came to 0.593 ns, for about 1 mW more clock
+  power.
 * Clock power is 35.11 mW at full load, against release 1.1's 32.96 mW and
   the share of release 1.2's 241 added clock pins (about 33.4 mW). With
   estimates that foretell extraction, the tree's slew aim decides the buffer
