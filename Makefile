@@ -48,7 +48,7 @@ place: floorplan
 	  LAYOUT_DATABASE=$(RESULTS)/3_place.odb LAYOUT_DEF=$(RESULTS)/3_place.def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1)
 
 cts: place
-	$(call stage,cts,$(KEYS)/place $(FLOW_CONFIG) flow/repair.tcl scripts/clock_report.tcl,$(RESULTS)/4_cts.odb,$(FLOW_MAKE) do-cts)
+	$(call stage,cts,$(KEYS)/place $(FLOW_CONFIG) flow/repair.tcl flow/clock_power.tcl scripts/clock_report.tcl,$(RESULTS)/4_cts.odb,$(FLOW_MAKE) do-cts)
 
 route: cts
 	$(call stage,route,$(KEYS)/cts $(FLOW_CONFIG) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/route_repair.tcl flow/via_resistance.tcl \

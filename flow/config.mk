@@ -73,6 +73,18 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 # bounds on skew and slew are set with the tools (tools/tools.mk).
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr full $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
+# Tree buffers are then sized down where every pin that they drive keeps its
+# slew within this bound at the slow corner (ns), and no clock pin arrives
+# later than the latest as built (flow/clock_power.tcl).
+export CLOCK_POWER_SLEW = 0.21
+# Buffers that drive registers keep their size, and take one size up where
+# their registers' clock pins have more slew than this (ns; routing adds 0.02
+# to 0.04 ns, and sign-off's 150 ps at the typical corner is about 0.25 ns at
+# the slow one).
+export CLOCK_POWER_REGISTER_SLEW = 0.20
+# Register nets of the tree whose registers all arrive more than this before
+# the latest clock pin then get a buffer ahead of them (ns).
+export CLOCK_POWER_SPREAD = 0.25
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # Routing in the crowded centre of the die cost up to 1.1 ns of the slack that

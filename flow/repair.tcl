@@ -38,5 +38,12 @@ foreach port {clk reg_clk} {
   }
 }
 
+# clock tree buffers sized down within the slew bound and the latest arrival
+source $::env(FLOW_SCRIPTS)/clock_power.tcl
+clock_power_size_down $::env(CLOCK_POWER_SLEW) $::env(CLOCK_POWER_REGISTER_SLEW)
+clock_power_lift_early $::env(CLOCK_POWER_SPREAD)
+set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/4_clock_sized.rpt
+source $::env(PROJECT_DIR)/scripts/clock_report.tcl
+
 repair_timing_helper
 detailed_placement
