@@ -620,18 +620,31 @@ a buffer below them. Every level above the registers' own nets asks for a
 non-default rule with wider spacing, which global routing drops where it
 needs the room. A clock port drives at most eight first-level buffers; where
 the tree builder hangs more on it, they go behind buffers of eight at the
-centre of each group. In release 1.2 the tree gives 2.20 to 2.56 ns of
-insertion at the slow corner after it is built and, with routed wires, 2.25
-to 2.92 ns at the slow corner and 1.01 to 1.41 ns at the fast one, with a
-skew of 0.67 and 0.40 ns (release 1.1: 2.70 to 3.23 ns and 1.08 to 1.42 ns,
-0.53 and 0.34 ns). The registers of each port lie within 0.3 ns of the mean
-arrival, as the port budgets require (at most 0.26 ns, the ``sns_`` registers
-at the slow corner; 0.18 ns at the fast one).
+centre of each group.
+
+Once built, the tree's buffers are sized down where it has room: a buffer
+takes the next smaller size, in passes, larger cells and those nearer the
+pin first, wherever every pin that it drives keeps 0.21 ns of slew at the
+slow corner and no clock pin below it then arrives later than the latest of
+its clock as built. Early branches are thus slowed toward the latest, at
+less power. Buffers that drive registers keep their size, and take one size
+up where their registers' clock pins see more than 0.20 ns; so do the
+buffers above a memory, whose read path ends at registers that would not
+follow. A register net whose registers all arrive more than 0.25 ns before
+the latest clock pin gets a buffer ahead of them at their centre. In release
+1.2 the tree gives 2.20 to 2.56 ns of insertion at the slow corner as built,
+2.31 to 2.56 ns once sized, and, with routed wires, 2.39 to 3.06 ns at the
+slow corner and 1.05 to 1.46 ns at the fast one, with a skew of 0.66 and
+0.41 ns (release 1.1: 2.70 to 3.23 ns and 1.08 to 1.42 ns, 0.53 and
+0.34 ns). The registers of each port lie within 0.3 ns of the mean arrival,
+as the port budgets require (at most 0.22 ns, the ``fire_`` registers at the
+slow corner; 0.10 ns at the fast one).
 ``reg_clk`` has its own tree of 89 registers at the register port, about
-0.6 ns deep. The clock-pin slew reaches 144 ps at the typical corner, against
-the sign-off limit of 150 ps, so a change that moves the tree must be signed
-off again for it. The run record *Release 1.2's clock tree* gives the causes
-of the earlier spread and the runs.
+0.6 ns deep. The clock-pin slew reaches 144.1 ps at the typical corner,
+against the sign-off limit of 150 ps, so a change that moves the tree must be
+signed off again for it. The run records *Release 1.2's clock tree* and
+*Release 1.2's clock power* give the causes of the earlier spread and power,
+and the runs.
 
 A trunk drawn from the pin to the centre of each slice, with the tree below
 it only, would cut the insertion by about 0.3 ns, but the tree builder then
