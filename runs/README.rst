@@ -249,3 +249,15 @@ specification's uncertainty. Area is the cell area without macros.
      - -
      - 0
      - 2.364
+   * - ``17-release-1.2-clock-power.rst``
+     - ``cf0f349`` (run 21)
+     - release 1.2's clock power: tree buffers sized down where the tree has
+       room, early register nets slowed; whole sign-off passes (29 checks);
+       own checks: outline sizing (63.7%) fails; port registers within
+       0.216 ns; skew 0.664 ns; clock 33.64 mW
+     - +0.214
+     - 0
+     - +0.057
+     - -
+     - 0
+     - 2.367
