@@ -38,8 +38,8 @@ built on wires estimated as extraction finds them, with a slew aim of
    0.1 ns higher, 1,398 steps, 31.38 mW and 0.597 ns. Slowing early branches
    toward the latest saves power and narrows the spread from below.
 3. From the tree to routing, whole branches move: the mean arrival of the
-   registers behind each root gate grows by 0.02 to 0.36 ns (commit
-   ``cf0f349``'s first layout: pair 1's ``u_cg_width0`` by 0.357 ns, pair
+   registers behind each root gate grows by 0.02 to 0.36 ns (on
+   the layout of ``cf0f349``: pair 1's ``u_cg_width0`` by 0.357 ns, pair
    0's ``u_cg_map0`` by 0.018 ns). The routed spread follows those shifts
    more than the tree's own spread.
 
