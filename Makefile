@@ -52,7 +52,7 @@ cts: place
 
 route: cts
 	$(call stage,route,$(KEYS)/cts $(FLOW_CONFIG) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/route_repair.tcl flow/via_resistance.tcl \
-	  flow/corner_rules.tcl,$(RESULTS)/5_route.odb,$(FLOW_MAKE) do-route)
+	  flow/corner_rules.tcl flow/clock_routed.tcl flow/clock_power.tcl,$(RESULTS)/5_route.odb,$(FLOW_MAKE) do-route)
 
 # The merged GDS gets the block's pin shapes on the drawing datatype too, which
 # the kit's DRC reads.
