@@ -89,13 +89,16 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/repair.tcl
 # After detailed routing the tree is evened out again on the slow corner's
 # extraction (flow/clock_routed.tcl): buffers are sized down where the pins
 # that they drive keep this slew (ns; the register bound where they drive
-# registers, 0.22 ns being about 132 ps at the typical corner against
-# sign-off's 150) and no register below them arrives later than the latest as
-# routed or loses the setup slack kept. Register nets more than the spread
-# before the latest clock pin then get a buffer ahead of them, in up to three
-# rounds, where their registers keep 0.15 ns of setup room beyond that slack.
+# registers) and no register below them arrives later than the latest as
+# routed or loses the setup slack kept. On a register net whose slew the wire
+# sets, the typical corner reads about 0.73 times the slow corner's slew (a
+# lone register 1.1 mm from its buffer: 0.212 and 0.155 ns), so 0.19 ns keeps
+# such a net under sign-off's 150 ps at the typical corner. Register nets more
+# than the spread before the latest clock pin then get a buffer ahead of them,
+# in up to three rounds, where their registers keep 0.15 ns of setup room
+# beyond that slack.
 export CLOCK_ROUTED_SLEW = 0.21
-export CLOCK_ROUTED_REGISTER_SLEW = 0.22
+export CLOCK_ROUTED_REGISTER_SLEW = 0.19
 export CLOCK_ROUTED_SETUP = 0.25
 export CLOCK_ROUTED_SPREAD = 0.45
 export HOLD_SLACK_MARGIN = 0.1
