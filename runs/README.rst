@@ -261,3 +261,15 @@ specification's uncertainty. Area is the cell area without macros.
      - -
      - 0
      - 2.367
+   * - ``18-release-1.2-routed-clock.rst``
+     - ``4a5adbc`` (run 37)
+     - release 1.2's clock tree evened out on extracted wires after routing:
+       tree buffers sized down, early register nets lifted; whole sign-off
+       passes (29 checks); own checks: outline sizing (63.7%) fails; port
+       registers within 0.239 ns; skew 0.455 ns; clock 32.28 mW
+     - +0.286
+     - 0
+     - +0.024
+     - -
+     - 0
+     - 2.372
