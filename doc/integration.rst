@@ -12,21 +12,21 @@ needs to place, connect, clock, test and power the block.
 
 Release 1.2 adds a thermal trip (section *Thermal trip*) to release 1.1 and
 mends four of its defects. It is a new layout, built by the flow from its own
-RTL at commit ``cf0f349`` and signed off by its whole sign-off (SIGNOFF PASS,
-run record *Release 1.2's clock power*). Its outline, layers, grid, feed pins,
+RTL at commit ``4a5adbc`` and signed off by its whole sign-off (SIGNOFF PASS,
+run record *Release 1.2's clock tree evened out on extracted wires*). Its outline, layers, grid, feed pins,
 macros and pin windows are release 1.1's, from the same floorplan scripts;
 its cells, clock tree, routes and scan chains are its own, and its pins lie
 at other places within their windows than in the layout of ``a3b5995``
 (1,149 of 1,327 pins), which an earlier state of this release shipped. Its
-placement, pins and scan chains are those of ``6278caf``, another earlier
-state (the placement DEF of ``6278caf``, rebuilt, equals its own); its clock
-tree, routes and timing differ from those of ``6278caf``, so the chip takes
-these views in place of earlier ones.
+placement, pins and scan chains are those of ``6278caf`` and ``cf0f349``,
+earlier states (their placement DEFs, rebuilt, equal its own); its clock
+tree, routes and timing differ from theirs, so the chip takes these views in
+place of earlier ones.
 
 Each table of figures from a run names that run. Tables that name the layout
 of ``17c1896`` (release 1.1) hold figures that the floorplan fixes and that
 release 1.2 shares; the others are release 1.2's, from its whole sign-off,
-``make workloads`` and ``make views`` on the layout of ``cf0f349``. The
+``make workloads`` and ``make views`` on the layout of ``4a5adbc``. The
 section *Updating the figures* lists the command that remakes each table
 after the layout is rebuilt.
 
@@ -86,7 +86,7 @@ stream and register ports off the north edge.
 The block draws on every layer up to TopMetal1, so the chip routes over it
 on TopMetal2 alone. The project's TopMetal2 check
 (``make check-topmetal2``) finds no TopVia2 or TopMetal2 shape in the GDS of
-``cf0f349``.
+``4a5adbc``.
 
 Pins
 ^^^^
@@ -102,7 +102,7 @@ places each pin again inside its window after placement. The pin columns below a
 of each group in the final DEF.
 
 .. list-table:: Pin windows (``2_1_floorplan.log``) and pin spans (final
-   DEF), layout of ``cf0f349``
+   DEF), layout of ``4a5adbc`` (the same as those of ``cf0f349``)
    :header-rows: 1
 
    * - edge
@@ -332,13 +332,14 @@ reaches 89. Each root gate is placed near the centre of the sinks that it
 drives, and each leaf gate near the centre of its registers. The tree is
 built of buffers aimed at 0.21 ns of slew at the slow corner, then its
 buffers are sized down where the tree has room and early register nets get a
-buffer ahead of them (specification, *Clock distribution*); the clock-pin
-slew reaches 144.1 ps at the typical corner (sign-off's limit 150 ps). A
+buffer ahead of them, once as built and once more after routing, on
+extracted wires (specification, *Clock distribution*); the clock-pin slew
+reaches 144.0 ps at the typical corner (sign-off's limit 150 ps). A
 clock port drives at most eight first-level buffers.
 
 .. list-table:: Mean arrival at the register clock pins and the port register
    farthest from it in ns, the same in every mode (check ``clocks`` of the
-   whole sign-off of release 1.2, layout of ``cf0f349``)
+   whole sign-off of release 1.2, layout of ``4a5adbc``)
    :header-rows: 1
 
    * - corner
@@ -347,28 +348,28 @@ clock port drives at most eight first-level buffers.
      - ``reg_clk`` mean
      - ``reg_clk`` port register off the mean
    * - slow
-     - 2.657
-     - 0.251
+     - 2.808
+     - 0.238
      - 0.516
-     - 0.081
+     - 0.082
    * - typical
-     - 1.746
-     - 0.186
-     - 0.324
+     - 1.834
+     - 0.152
+     - 0.323
      - 0.054
    * - fast
-     - 1.213
-     - 0.164
-     - 0.216
-     - 0.038
+     - 1.261
+     - 0.130
+     - 0.215
+     - 0.037
 
-The sign-off's farthest port register is a line buffer's read-done register
-(``g_pair[0].u_pair.u_lb1.u_ram.read_done``), early by 0.251 ns at the slow
-corner, within its bar of 0.5 ns.
+The sign-off's farthest port register is a stream input register
+(``u_stream_in.avail[3][5]``), late by 0.238 ns at the slow corner, within
+its bar of 0.5 ns.
 
 .. list-table:: Insertion delay and skew at the register clock pins in ns,
    macros and clock gates left out (flow's final report ``6_clock.rpt`` of
-   ``cf0f349``)
+   ``4a5adbc``)
    :header-rows: 1
 
    * - corner
@@ -380,31 +381,31 @@ corner, within its bar of 0.5 ns.
      - largest clock-pin slew
    * - slow
      - ``clk``
-     - 2.391
-     - 2.664
-     - 3.056
-     - 0.664
-     - 0.240
+     - 2.605
+     - 2.817
+     - 3.060
+     - 0.455
+     - 0.241
    * - slow
      - ``reg_clk``
      - 0.440
-     - 0.522
-     - 0.592
+     - 0.524
+     - 0.591
      - 0.152
      - 0.177
    * - fast
      - ``clk``
-     - 1.050
-     - 1.215
-     - 1.463
-     - 0.413
+     - 1.120
+     - 1.263
+     - 1.461
+     - 0.341
      - 0.104
    * - fast
      - ``reg_clk``
      - 0.180
      - 0.218
-     - 0.250
-     - 0.070
+     - 0.248
+     - 0.068
      - 0.077
 
 The flow's report has no typical corner, and it times the flow's own
@@ -421,20 +422,20 @@ Liberty timing model carries the insertion delay at all three corners.
      - off the mean, fast
    * - ``s_axis_``
      - 206
-     - 0.144
-     - 0.075
+     - 0.234
+     - 0.097
    * - ``reg_``
      - 83
-     - 0.082
+     - 0.085
      - 0.038
    * - ``fire_``
      - 1,120
-     - 0.216
-     - 0.102
+     - 0.239
+     - 0.083
    * - ``sns_``
      - 129
-     - 0.151
-     - 0.064
+     - 0.176
+     - 0.073
 
 The specification's port budgets hold while every port register lies within
 0.3 ns of the mean arrival (``make check-port-registers``), as all do.
@@ -591,7 +592,7 @@ hold and output hold checks. In shift both resets are held released, so
 recovery and removal are not timed there.
 
 .. list-table:: Worst slack in ns (check ``slack`` of the whole sign-off of
-   release 1.2, layout of ``cf0f349``)
+   release 1.2, layout of ``4a5adbc``)
    :header-rows: 1
 
    * - mode
@@ -602,46 +603,47 @@ recovery and removal are not timed there.
      - removal
    * - func, mbist
      - slow
-     - +0.214
-     - +0.168
-     - +0.762
-     - +0.375
+     - +0.286
+     - +0.084
+     - +0.862
+     - +0.378
    * - func, mbist
      - typical
-     - +1.879
-     - +0.116
-     - +3.335
-     - +0.189
+     - +1.892
+     - +0.075
+     - +3.236
+     - +0.185
    * - func, mbist
      - fast
-     - +2.473
-     - +0.057
-     - +3.738
-     - +0.095
+     - +2.468
+     - +0.024
+     - +3.683
+     - +0.085
    * - shift
      - slow
-     - +5.052
-     - +0.252
+     - +5.059
+     - +0.084
      - not timed
      - not timed
    * - shift
      - typical
-     - +6.294
-     - +0.133
+     - +6.297
+     - +0.075
      - not timed
      - not timed
    * - shift
      - fast
      - +6.980
-     - +0.057
+     - +0.024
      - not timed
      - not timed
 
-The worst setup at the slow corner is a bank macro's read data into its
-capture register (``g_pair[3].u_bank1.a_rdata[20]``), and the worst hold at
-the fast corner is a sensor input into its sample register
-(``sns_data[13]`` to ``u_sensor_in.g_die[3].sample_q[13]``); the worst output
-hold there is ``reg_rdata[12]`` at +0.172 ns.
+The worst setup at the slow corner is the BIST write enable into a bank's
+read-done register (``u_mbist.bist_wen`` to
+``g_pair[3].u_bank1.a_read_done``), and the worst hold at the fast corner is a
+scan input into the first flop of its chain (``scan_in[17]`` to
+``g_pair[2].u_lb0.u_ram.rdata[22]``, whose clock arrives 0.13 ns after the
+mean there); the worst output hold there is ``reg_rdata[12]`` at +0.174 ns.
 
 Timing model
 ^^^^^^^^^^^^
@@ -666,7 +668,7 @@ non-inverting paths from ``scan_in[n]`` to ``scan_out[n]``. The flops of one
 leaf clock net follow each other in a chain. No chain ends on the first stage
 of a synchroniser.
 
-.. list-table:: Chains (``make check-scan`` on the layout of ``cf0f349``)
+.. list-table:: Chains (``make check-scan`` on the layout of ``4a5adbc``)
    :header-rows: 1
 
    * - chains
@@ -769,7 +771,7 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
 
 .. list-table:: Power at the typical corner (mW) and static drop (% of the
    supply), runs ``idle``, ``half-bar`` and ``workload`` of ``make workloads``
-   on the layout of ``cf0f349``
+   on the layout of ``4a5adbc``
    :header-rows: 1
 
    * - workload
@@ -782,52 +784,52 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
      - VDD at 1.25 x
      - VSS at 1.25 x
    * - idle
-     - 10.48
-     - 10.44
-     - 5.44
+     - 10.33
+     - 10.29
+     - 5.29
      - 0.04
-     - 0.068 (0.814 mV)
-     - 0.062 (0.741 mV)
-     - 0.085
-     - 0.077
+     - 0.068 (0.81 mV)
+     - 0.061 (0.734 mV)
+     - 0.084
+     - 0.076
    * - half-bar
-     - 79.72
-     - 52.52
-     - 18.88
+     - 79.29
+     - 52.09
+     - 18.44
      - 27.20
-     - 0.364 (4.36 mV)
-     - 0.397 (4.76 mV)
-     - 0.455
-     - 0.496
+     - 0.363 (4.36 mV)
+     - 0.395 (4.73 mV)
+     - 0.454
+     - 0.493
    * - full load
-     - 152.48
-     - 98.10
-     - 33.64
+     - 151.14
+     - 96.76
+     - 32.28
      - 54.38
-     - 0.538 (6.45 mV)
-     - 0.641 (7.70 mV)
-     - 0.672
-     - 0.802
+     - 0.535 (6.42 mV)
+     - 0.639 (7.67 mV)
+     - 0.669
+     - 0.799
 
 Clock is the part of the cells' power in the clock tree and the clock gates.
-Against full load, idle draws 10.6% and half-bar 53.5% of the standard-cell
+Against full load, idle draws 10.6% and half-bar 53.8% of the standard-cell
 power, within the specification's 15% and 60% (``make check-power``, on its
-own runs of the final netlist, gives 10.8% and 54.0%). The runs took 17, 21
-and 25 minutes on four cores, beside the whole sign-off. The whole sign-off's
-own power and IR checks, which run the full-load workload, read the same
-152.48 mW, 0.538% and 0.641%. Release 1.1 drew 10.68, 79.12 and 150.75 mW.
+own runs of the final netlist, gives 10.9% and 54.3%). The runs took 19, 21
+and 24 minutes on four cores, beside the whole sign-off and the release bars.
+The whole sign-off's own power and IR checks, which run the full-load
+workload, read the same 151.14 mW, 0.535% and 0.639%. Release 1.1 drew 10.68, 79.12 and 150.75 mW.
 
 A static drop is linear in current, so the drop at 1.25 times a workload's
 power is its measured drop times 1.25.
 
 The specification's limit is 2% per rail at 1.25 times full-load power. At
-that power the block's own grid drops 0.672% (8.06 mV) on VDD and 0.802%
-(9.63 mV) on VSS, which is 34% and 40% of the limit. The drop of the chip's
+that power the block's own grid drops 0.669% (8.03 mV) on VDD and 0.799%
+(9.59 mV) on VSS, which is 33% and 40% of the limit. The drop of the chip's
 grid from its supply to the feed pins adds to these, because the block's
 figures take the feed pins as ideal sources. The block's sign-off limit of
 1.6% at full load gives the block the whole 2%. If the 2% is the whole budget
-from the chip's supply to the cells, the chip's grid is left 1.328% (15.9 mV)
-on VDD and 1.198% (14.4 mV) on VSS. Feeding more of the TopMetal1 straps would
+from the chip's supply to the cells, the chip's grid is left 1.331% (16.0 mV)
+on VDD and 1.201% (14.4 mV) on VSS. Feeding more of the TopMetal1 straps would
 lower the block's share further.
 
 Estimates
@@ -917,10 +919,10 @@ Views
      - the constraints of each mode (func, shift, mbist) at each corner (slow,
        typ, fast), ``fseq_<mode>_<corner>.sdc``
 
-For the layout of ``cf0f349``, ``make check-views`` read every view back,
+For the layout of ``4a5adbc``, ``make check-views`` read every view back,
 and all 77 of its items passed. Every port path of the timing model lies
 within 10 ps of flat timing at each corner, the largest difference being
-6.5 ps at the slow corner (``scan_out[5]``, setup). Timed with the SDC
+6.8 ps at the slow corner (``fire_line[22]``, setup). Timed with the SDC
 files, every mode meets setup and hold at every corner; at the fast corner
 the worst hold is +0.071 ns.
 

@@ -631,20 +631,32 @@ less power. Buffers that drive registers keep their size, and take one size
 up where their registers' clock pins see more than 0.20 ns; so do the
 buffers above a memory, whose read path ends at registers that would not
 follow. A register net whose registers all arrive more than 0.25 ns before
-the latest clock pin gets a buffer ahead of them at their centre. In release
-1.2 the tree gives 2.20 to 2.56 ns of insertion at the slow corner as built,
-2.31 to 2.56 ns once sized, and, with routed wires, 2.39 to 3.06 ns at the
-slow corner and 1.05 to 1.46 ns at the fast one, with a skew of 0.66 and
-0.41 ns (release 1.1: 2.70 to 3.23 ns and 1.08 to 1.42 ns, 0.53 and
-0.34 ns). The registers of each port lie within 0.3 ns of the mean arrival,
-as the port budgets require (at most 0.22 ns, the ``fire_`` registers at the
-slow corner; 0.10 ns at the fast one).
+the latest clock pin gets a buffer ahead of them at their centre.
+
+Routing then moves whole branches from the wire estimates that the tree was
+balanced on, most where a large buffer drives a net over 1 to 3 mm, so after
+detailed routing the tree is evened out once more on the slow corner's
+extraction. Its buffers are sized down in the same way, bound by the latest
+arrival as routed, with 0.22 ns of slew allowed at register clock pins and
+with no register below a buffer left with less than 0.25 ns of setup slack
+on the paths that it launches; then, in up to three rounds, each routed and
+extracted before the next, a register net whose registers arrive more than
+0.45 ns before the latest, and keep 0.15 ns of setup room beyond that slack,
+gets a buffer ahead of them. In release 1.2 the tree gives 2.20 to 2.56 ns
+of insertion at the slow corner as built, 2.31 to 2.56 ns once sized, and,
+routed and evened out, 2.61 to 3.06 ns at the slow corner and 1.12 to
+1.46 ns at the fast one, with a skew of 0.46 and 0.34 ns (release 1.1: 2.70
+to 3.23 ns and 1.08 to 1.42 ns, 0.53 and 0.34 ns). The registers of each
+port lie within 0.3 ns of the mean arrival, as the port budgets require (at
+most 0.24 ns, the ``fire_`` registers at the slow corner; 0.10 ns at the
+fast one).
 ``reg_clk`` has its own tree of 89 registers at the register port, about
-0.6 ns deep. The clock-pin slew reaches 144.1 ps at the typical corner,
+0.6 ns deep. The clock-pin slew reaches 144.0 ps at the typical corner,
 against the sign-off limit of 150 ps, so a change that moves the tree must be
-signed off again for it. The run records *Release 1.2's clock tree* and
-*Release 1.2's clock power* give the causes of the earlier spread and power,
-and the runs.
+signed off again for it. The run records *Release 1.2's clock tree*,
+*Release 1.2's clock power* and *Release 1.2's clock tree evened out on
+extracted wires* give the causes of the earlier spread and power, and the
+runs.
 
 A trunk drawn from the pin to the centre of each slice, with the tree below
 it only, would cut the insertion by about 0.3 ns, but the tree builder then
