@@ -119,30 +119,46 @@ ROUTE_DRC = $(BUILD)/reports/ihp-sg13g2/$(TOP)/$(LAYOUT_VARIANT)/5_route_drc.rpt
 ROUTE_CASE = tests/cases/route_reports
 
 # Each step runs even where an earlier one failed, and the last line counts them.
+# A step that fails exactly as scripts/misses.txt lists is counted as a miss.
 # $(call steps,STEPS)
+STEPS_LOGS = $(BUILD)/steps
+
 define steps
-	@passed=0; failed=0; failures=""; \
-	for step in $(1); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
-	echo "steps: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@MAKE=$(MAKE) scripts/steps.sh scripts/misses.txt $(STEPS_LOGS) $(1)
 endef
 
 .PHONY: ci signoff signoff-sources signoff-full route-reports check-route check-route-case equivalence equivalence-final \
-  equivalence-case early feed-points check-feed-points
+  equivalence-case early feed-points check-feed-points steps-case
 
 # The flow's steps run once, in order, and the checks after them read what they
 # built.
 ci:
-	$(call steps,signoff-sources route check-route check-route-case equivalence early check check-case check-feed-points \
+	$(call steps,steps-case signoff-sources route check-route check-route-case equivalence early check check-case check-feed-points \
 	  check-table-reset-synth check-table-reset-case sram-schedule sram-schedule-case)
 
 signoff: sources $(LAYOUT_DONE)
-	$(call steps,signoff-full check-route equivalence-final check check-feed-points sram-schedule sram-schedule-case \
+	$(call steps,steps-case signoff-full check-route equivalence-final check check-feed-points sram-schedule sram-schedule-case \
 	  $(CHECKS_TARGETS) $(CHECKS_CASES))
+
+# The runner must fail a listed step that passes, a figure other than the
+# listed one, an error and a miss left off the list, and pass the listed miss.
+STEPS_CASE = tests/cases/steps
+STEPS_CASE_RUN = MAKE=$(MAKE) STEPS_MAKEFILE=$(STEPS_CASE)/Makefile scripts/steps.sh
+
+steps-case:
+	@mkdir -p $(BUILD)
+	@if $(STEPS_CASE_RUN) $(STEPS_CASE)/misses.txt $(BUILD)/steps_case clean-pass outline-listed outline-other-figure crash \
+	  > $(BUILD)/steps_case.log 2>&1; then echo "the step runner passed $(STEPS_CASE)"; false; fi
+	@grep -q "^steps: 0 passed, 1 missed as listed, 3 failed$$" $(BUILD)/steps_case.log \
+	  || { echo "$(STEPS_CASE): $$(tail -1 $(BUILD)/steps_case.log)"; false; }
+	@grep -q "^clean-pass passed, but $(STEPS_CASE)/misses.txt lists it as a miss$$" $(BUILD)/steps_case.log
+	@grep -q "^not listed in $(STEPS_CASE)/misses.txt: FAIL  outline/sizing: synthesized area 63.8%" $(BUILD)/steps_case.log
+	@grep -q "^failed: clean-pass outline-other-figure crash$$" $(BUILD)/steps_case.log
+	@$(STEPS_CASE_RUN) $(STEPS_CASE)/misses.txt $(BUILD)/steps_case outline-listed > $(BUILD)/steps_case_listed.log 2>&1 \
+	  || { echo "the step runner failed the listed miss of $(STEPS_CASE)"; false; }
+	@if $(STEPS_CASE_RUN) $(STEPS_CASE)/no_misses.txt $(BUILD)/steps_case outline-listed > $(BUILD)/steps_case_unlisted.log 2>&1; then \
+	  echo "the step runner passed a miss that $(STEPS_CASE)/no_misses.txt does not list"; false; fi
+	@echo "$(STEPS_CASE) fails as it should, and its listed miss passes"
 
 signoff-sources: sources
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-ci
