@@ -814,7 +814,7 @@ with the twelve feed pins as ideal sources, in percent of the 1.2 V supply.
 Clock is the part of the cells' power in the clock tree and the clock gates.
 Against full load, idle draws 10.6% and half-bar 53.8% of the standard-cell
 power, within the specification's 15% and 60% (``make check-power``, on its
-own runs of the final netlist, gives 10.9% and 54.3%). The runs took 19, 21
+own runs of the final netlist, gives 10.8% and 54.3% at ``c747aa5``). The runs took 19, 21
 and 24 minutes on four cores, beside the whole sign-off and the release bars.
 The whole sign-off's own power and IR checks, which run the full-load
 workload, read the same 151.14 mW, 0.535% and 0.639%. Release 1.1 drew 10.68, 79.12 and 150.75 mW.

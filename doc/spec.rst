@@ -671,15 +671,19 @@ cells.
 Floorplan
 ^^^^^^^^^
 
-The core is a 4:1 strip sized from the synthesized area at 63% utilization.
-The macros cover 1.726 mm2 (twelve 416.6 x 191.3 um and eight 702.8 x 137.0
-um) and the cells 1.872 mm2, 3,597,596 um2 together, so the core is 5.71 mm2
-at 63%. In whole sites and rows it is 4,779.36 x 1,190.70 um (9,957 sites by
-315 rows), 5.69 mm2. The die adds a margin of 10 um, rounded up to the site
-and row grid (10.08 um at the sides, 11.34 um at the top and bottom), so it is
-4,799.52 x 1,213.38 um, 5,823,641 um2, within the outline limit of 5,830,000
-um2. The strip is cut into four die-pair slices of about 1,195 um, pair 0 at
-the west.
+The core is a 4:1 strip sized from release 1.0's synthesized area at 63%
+utilization. The macros cover 1.726 mm2 (twelve 416.6 x 191.3 um and eight
+702.8 x 137.0 um) and the cells 1.872 mm2, 3,597,596 um2 together, so the core
+is 5.71 mm2 at 63%. In whole sites and rows it is 4,779.36 x 1,190.70 um
+(9,957 sites by 315 rows), 5.69 mm2. The die adds a margin of 10 um, rounded
+up to the site and row grid (10.08 um at the sides, 11.34 um at the top and
+bottom), so it is 4,799.52 x 1,213.38 um, 5,823,641 um2, within the outline
+limit of 5,830,000 um2. The strip is cut into four die-pair slices of about
+1,195 um, pair 0 at the west.
+
+Release 1.2's netlist, 3,623,099 um2 with the macros, fills 63.7% of this
+core. This misses the 63% target by more than the 0.5% that the outline check
+allows, and no 4:1 core within the outline limit brings it under 63.5%.
 
 .. list-table::
    :header-rows: 1
