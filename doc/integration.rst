@@ -442,11 +442,11 @@ The specification's port budgets hold while every port register lies within
 
 Every port budget below counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The chip must deliver the edge at
-``clk`` earlier than at its own interface registers by the mean insertion
-delay of the sign-off (2.657 ns at the slow, 1.746 ns at the typical and
-1.213 ns at the fast corner), or time the interfaces with the timing model,
-which holds that delay. At the pin, the chip's clocks must meet the
-conditions that the block was signed off with:
+``clk`` earlier than at its own interface registers by the ``clk`` mean
+arrival of each corner (table *Mean arrival at the register clock pins and
+the port register farthest from it*, under Clocks), or time the interfaces
+with the timing model, which holds that delay. At the pin, the chip's
+clocks must meet the conditions that the block was signed off with:
 
 .. list-table::
    :header-rows: 1

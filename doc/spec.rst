@@ -637,7 +637,7 @@ Routing then moves whole branches from the wire estimates that the tree was
 balanced on, most where a large buffer drives a net over 1 to 3 mm, so after
 detailed routing the tree is evened out once more on the slow corner's
 extraction. Its buffers are sized down in the same way, bound by the latest
-arrival as routed, with 0.22 ns of slew allowed at register clock pins and
+arrival as routed, with 0.19 ns of slew allowed at register clock pins and
 with no register below a buffer left with less than 0.25 ns of setup slack
 on the paths that it launches; then, in up to three rounds, each routed and
 extracted before the next, a register net whose registers arrive more than
