@@ -62,6 +62,31 @@ final: route
 	  $(FLOW_MAKE) do-finish && $(FLOW_MAKE) do-gds && \
 	  klayout -b -rd source=$(RESULTS)/6_1_merged.gds -rd target=$(RESULTS)/6_final.gds -r flow/gds_pins.py > $(BUILD)/gds_pins.log 2>&1)
 
+# slack of the routed layout in one session for each corner and mode, as the
+# sign-off times it; the flow's final report times both corners in one session
+CORNER_TIMING = $(BUILD)/corner_timing
+
+.PHONY: corner-timing
+corner-timing: final
+	@rm -rf $(CORNER_TIMING) && mkdir -p $(CORNER_TIMING)
+	@for mode in func shift mbist; do for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) cells=slow_1p08V_125C; memory=slow_1p08V_125C; spef=6_final_slow.spef;; \
+	    typ) cells=typ_1p20V_25C; memory=typ_1p20V_25C; spef=6_final.spef;; \
+	    fast) cells=fast_1p32V_m40C; memory=fast_1p32V_m55C; spef=6_final_fast.spef;; \
+	  esac; \
+	  libs="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$cells.lib"; \
+	  for cell in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do \
+	    libs="$$libs $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$${cell}_$$memory.lib"; done; \
+	  MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" LAYOUT_DATABASE=$(RESULTS)/6_final.odb \
+	    LAYOUT_PARASITICS=$(RESULTS)/$$spef CORNER_REPORT=$(CORNER_TIMING)/$${mode}_$$corner.rpt \
+	    $(LAYOUT_SCRIPT) scripts/corner_timing.tcl > $(CORNER_TIMING)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(CORNER_TIMING)/$${mode}_$$corner.log; exit 1; }; \
+	  grep -q "^$$mode hold $$corner: worst" $(CORNER_TIMING)/$${mode}_$$corner.rpt \
+	    || { echo "no slack in $(CORNER_TIMING)/$${mode}_$$corner.rpt"; exit 1; }; \
+	done; done
+	@cat $(CORNER_TIMING)/*.rpt | tee $(CORNER_TIMING)/summary.rpt
+
 layout-picture: final
 	$(call stage,layout-picture,$(KEYS)/final flow/picture.tcl,doc/layout.png,\
 	  LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
