@@ -884,15 +884,14 @@ These were found from the runs and constraints behind this manual:
   specification counts them. Each file's header gives the two means. Read
   back alone on the final netlist with its corner's SPEF, each file is
   timed for setup and hold (``make check-views``, items
-  ``sdc/<mode>/<corner>/met``). On release 1.2's layout the fast corner's
-  files read -0.023 ns of hold at ``fire_addr[11]``, where the sign-off reads
-  +0.059 ns, because the file counts the budget from the mean itself and the
-  sign-off from the early arrival of one register near the mean, and that
-  output's register lies 0.2 ns before the mean (see *Clocks*). Release 1.0's first files counted every
-  budget from one register's clock pin for all three corners, and a timer
-  that reads the pin's late arrival found -0.0021 ns at ``fire_line[4]``;
-  the files of this form replace them. A session must load the file's own
-  corner: another corner's means differ by up to 1.7 ns.
+  ``sdc/<mode>/<corner>/met``). On the layout of ``4a5adbc`` the fast
+  corner's files read +0.071 ns of hold in every mode, where the session that
+  writes them, which times the constraints from the register nearest the mean,
+  reads +0.026 ns and the sign-off +0.024 ns (``scan_in[17]``), because the
+  file counts each budget from the mean itself (1.263 ns for ``clk`` in that
+  session) and the sign-off from the early arrival of one register near the
+  mean (1.198 ns). A session must load the file's own corner: the slow and
+  fast corners' ``clk`` means differ by 1.55 ns.
 
 Views
 -----
