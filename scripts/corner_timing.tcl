@@ -1,11 +1,7 @@
-# Slack of the routed layout at one corner, in a session of its own.
-# The flow times the slow and fast corners in one session. There the port
-# delays count from the one register whose arrival lies nearest the mean at
-# both corners, while the sign-off, which loads one corner at a time, takes the
-# register nearest that corner's own mean. This session loads one corner, as
-# the sign-off does, so its port paths count from the same register.
-# Environment: LAYOUT_DATABASE, LAYOUT_PARASITICS, CORNER (slow, typ or fast),
-# CORNER_LIBS (the corner's Liberty files), CORNER_REPORT, MODE (func by default).
+# one corner a session
+# With both corners loaded the port delays count from the one register nearest
+# the mean at both, while the sign-off loads one corner and takes that corner's
+# own, so each corner is timed alone here.
 foreach name {LAYOUT_DATABASE LAYOUT_PARASITICS CORNER CORNER_LIBS CORNER_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "corner_timing: $name is not set" }
 }
@@ -14,12 +10,13 @@ read_db $::env(LAYOUT_DATABASE)
 if {![file exists $::env(LAYOUT_PARASITICS)]} { error "corner_timing: no parasitics in $::env(LAYOUT_PARASITICS)" }
 read_spef $::env(LAYOUT_PARASITICS)
 
-# The mode's case analysis, as the sign-off applies it.
+# mode as the sign-off reads it
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
+# worst slack and reference registers
 set corner $::env(CORNER)
 set report [open $::env(CORNER_REPORT) w]
 foreach check {max min} name {setup hold} {
