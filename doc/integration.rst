@@ -311,8 +311,8 @@ window and the whole die meet the kit's density rules, and TopMetal2 fill
 over the block, which holds no TopMetal2 of its own. Fill must keep the kit's
 spacing to every shape of the block and stay out of the SRAM macros and their
 40 um halos, where the block places no cell either. The densities above are
-release 1.1's; release 1.2's layout was not measured, and with 2.6% more
-cells and new routes its figures differ somewhat.
+release 1.1's; release 1.2's layout was not measured, and with 0.7% more
+placed cells and new routes its figures differ somewhat.
 
 Timing, power and static drop were signed off without fill. No fill run was
 made, so its effect on timing is not known. Metal fill adds coupling
@@ -842,14 +842,14 @@ Estimates
 - The macro power of idle, and of the idle dies in half-bar, is understated.
   In the idle run the bank enables are high in 6.4% of the cycles, against
   94.1% at full load, so by access count the eight banks would draw about
-  6.8% of their 53.71 mW at full load, about 3.6 mW, where the run reports
+  6.8% of their 53.68 mW at full load, about 3.6 mW, where the run reports
   0.04 mW for all 20 macros. In half-bar, the banks of the four idle dies
   would draw about 1.7 mW (1/16 of 6.71 mW each), where 0.02 mW is reported.
   Each bank is clocked through a root gate that is open only while its die
   steps, and the reported figures fit a clock-pin power taken as the gated
   clock's toggle rate times the probability of the enable, as if the two
-  were independent. By that count, idle draws about 14.3 mW in total and
-  half-bar about 80.8 mW. The standard-cell figures, which the targets use,
+  were independent. By that count, idle draws about 13.9 mW in total and
+  half-bar about 81.0 mW. The standard-cell figures, which the targets use,
   are not affected.
 
 Known weaknesses

@@ -598,8 +598,8 @@ Clock distribution
 ^^^^^^^^^^^^^^^^^^
 
 ``clk`` enters at the north centre of the strip and reaches 19,366 registers
-and 20 macros through the 38 root gates, 3,191 leaf gates and the 130 or so
-registers of the shared units that no gate holds. A root gate drives one
+and 20 macros through the 38 root gates, 3,191 leaf gates and the 160
+registers that no gate holds (``make check-gating``). A root gate drives one
 unit of one slice, whose sinks lie within about 300 um of their centre, so
 the layout places each root gate at the centre of the sinks that it drives
 and its enable flop beside it. The flop's input then crosses up to 2.2 mm of
@@ -660,9 +660,9 @@ runs.
 
 A trunk drawn from the pin to the centre of each slice, with the tree below
 it only, would cut the insertion by about 0.3 ns, but the tree builder then
-needs every one of the 3,220 gated nets named, which it could not build in
-the memory of this machine. The runs are recorded in the run records (Clock
-distribution, hold repair and static drop).
+needed every one of release 1.0's 3,220 gated nets named, which it could not
+build in the memory of this machine. The runs are recorded in the run
+records (Clock distribution, hold repair and static drop).
 
 Scan chains take the flops of one leaf clock net one after another, so that
 most shift paths begin and end on one branch of the tree and need no hold
@@ -709,7 +709,7 @@ Tables alternate between rows B and C, so each of these rows holds 3,645 um of
 macros and the channels between slices are 254 um wide in rows B and C and
 302 um in row A. Every macro has a 40 um halo. The shared units sit at the
 north centre beside their pins, and the sensor input at the south centre.
-Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
+Signals route on Metal2 to Metal5. The grid has Metal1 rails, Metal5
 horizontal straps that cross every macro and join its Metal4 supply pins, and
 TopMetal1 vertical straps, 18 um wide at a pitch of 75 um for each rail. Each
 rail enters through six TopMetal1 pins, three on each long edge at about W/6,
@@ -725,7 +725,7 @@ Scan
 Every flop is replaced by a scan flop after the floorplan and the chains are
 stitched by placement into 32 chains, the flops of one leaf clock net
 together. Chains 0 to 30 hold the ``clk`` flops,
-616 to 618 each, and chain 31 the 89 ``reg_clk`` flops. No chain ends on a
+624 to 626 each, and chain 31 the 89 ``reg_clk`` flops. No chain ends on a
 synchroniser's first stage.
 
 Shift runs at 25 MHz on both clocks with ``scan_en`` high. Around a capture

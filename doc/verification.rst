@@ -24,7 +24,7 @@ Runs
 
 Every run is listed in ``design.json`` and ends with BENCH PASS or BENCH
 FAIL. The sign-off takes at most twelve runs, and the twelve below take about
-12 s of simulation together on the RTL (``rtl_simulation_s`` of the
+22 s of simulation together on the RTL (``rtl_simulation_s`` of the
 sign-off's bench check).
 
 .. list-table::
@@ -218,7 +218,7 @@ both failed as they should, with lines such as::
 
 while ``make check-scan`` printed::
 
-   pass  scan/shift: 874 shifts of 32 chains, 0 mismatches
+   pass  scan/shift: 882 shifts of 32 chains, 0 mismatches
    pass  scan/enable: 1 falls and 1 rises sampled, 0 setup and 0 hold violations
 
 Mutants and coverage

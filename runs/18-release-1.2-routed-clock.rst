@@ -189,8 +189,9 @@ commit ``4a5adbc``. Its placement DEF equals that of ``cf0f349`` (sha256
 Result
 ------
 
-``make signoff THREADS=8`` on the layout of ``4a5adbc`` (about an hour for the sign-off and 72 minutes with the own checks minutes, beside
-``make check-views`` and CI's dry run) ran the whole sign-off with
+``make signoff THREADS=8`` on the layout of ``4a5adbc`` (about an hour for
+the sign-off and 72 minutes with the project's own checks, beside ``make
+check-views`` and CI's dry run) ran the whole sign-off with
 ``--record``::
 
    PASS  slack        57 of 57 items passed, 626 s
