@@ -62,8 +62,8 @@ final: route
 	  $(FLOW_MAKE) do-finish && $(FLOW_MAKE) do-gds && \
 	  klayout -b -rd source=$(RESULTS)/6_1_merged.gds -rd target=$(RESULTS)/6_final.gds -r flow/gds_pins.py > $(BUILD)/gds_pins.log 2>&1)
 
-# slack of the routed layout in one session for each corner and mode, as the
-# sign-off times it; the flow's final report times both corners in one session
+# slack of the routed layout in one session for each corner and mode, with the
+# constraints read afresh, as the sign-off times it
 CORNER_TIMING = $(BUILD)/corner_timing
 
 .PHONY: corner-timing

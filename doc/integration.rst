@@ -268,8 +268,8 @@ Fill
 ^^^^
 
 The block's GDS carries no fill on any layer. Its own density, read by the
-kit's density rules on release 1.1's layout (run record *Release 1.1*, DRC
-with the extra and density rules), is:
+kit's density rules on the layout of ``4a5adbc`` (run record *Timing a corner
+a session, and the kit's extra DRC and density rules on release 1.2*), is:
 
 .. list-table::
    :header-rows: 1
@@ -287,16 +287,16 @@ with the extra and density rules), is:
      - 29.3%
      - M1.j (global, 35% at least)
    * - Metal2
-     - 18.4%
+     - 18.8%
      - M2.j (global), M2Fil.h (33 windows of 800 x 800 um under 25%)
    * - Metal3
-     - 25.7%
-     - M3.j (global), M3Fil.h (13 windows)
+     - 26.3%
+     - M3.j (global), M3Fil.h (10 windows)
    * - Metal4
-     - 21.7%
-     - M4.j (global), M4Fil.h (27 windows)
+     - 21.8%
+     - M4.j (global), M4Fil.h (28 windows)
    * - Metal5
-     - 41.2%
+     - 41.0%
      -
    * - TopMetal1
      - 47.6%
@@ -310,9 +310,7 @@ in the free rows, and metal fill on Metal1 to Metal4 until every 800 x 800 um
 window and the whole die meet the kit's density rules, and TopMetal2 fill
 over the block, which holds no TopMetal2 of its own. Fill must keep the kit's
 spacing to every shape of the block and stay out of the SRAM macros and their
-40 um halos, where the block places no cell either. The densities above are
-release 1.1's; release 1.2's layout was not measured, and with 0.7% more
-placed cells and new routes its figures differ somewhat.
+40 um halos, where the block places no cell either.
 
 Timing, power and static drop were signed off without fill. No fill run was
 made, so its effect on timing is not known. Metal fill adds coupling
@@ -885,10 +883,11 @@ These were found from the runs and constraints behind this manual:
   back alone on the final netlist with its corner's SPEF, each file is
   timed for setup and hold (``make check-views``, items
   ``sdc/<mode>/<corner>/met``). On the layout of ``4a5adbc`` the fast
-  corner's files read +0.071 ns of hold in every mode, where the session that
-  writes them, which times the constraints from the register nearest the mean,
-  reads +0.026 ns and the sign-off +0.024 ns (``scan_in[17]``), because the
-  file counts each budget from the mean itself (1.263 ns for ``clk`` in that
+  corner's files read +0.071 ns of hold in every mode. The session that
+  writes them, which times the constraints from the register nearest the
+  mean, reads +0.026 ns and the sign-off +0.024 ns, both on the input path
+  from ``scan_in[17]``, which the files read with more slack because they
+  count each budget from the mean itself (1.263 ns for ``clk`` in that
   session) and the sign-off from the early arrival of one register near the
   mean (1.198 ns). A session must load the file's own corner: the slow and
   fast corners' ``clk`` means differ by 1.55 ns.

@@ -285,3 +285,15 @@ specification's uncertainty. Area is the cell area without macros.
      - -
      - 0
      - 2.372
+   * - ``20-corner-timing-drc-density.rst``
+     - ``95bed8b`` to ``a1c54d6`` (layout of ``4a5adbc``)
+     - the flow's fast-corner hold (+0.071 ns) against the sign-off's
+       (+0.024 ns) traced to the reference register fixed after the tree;
+       ``make corner-timing`` reads +0.026 ns; the kit's extra DRC rules
+       leave no marker, density fails without fill (77 markers)
+     - +0.286
+     - 0
+     - +0.024
+     - -
+     - 0
+     - 2.372

@@ -1,7 +1,8 @@
 # one corner a session
-# With both corners loaded the port delays count from the one register nearest
-# the mean at both, while the sign-off loads one corner and takes that corner's
-# own, so each corner is timed alone here.
+# The flow's later stages read the constraints as written after the tree, whose
+# port delays count from the register that lay nearest the mean on the tree's
+# estimated wires. Here they are read afresh on the routed layout, one corner
+# at a time as the sign-off reads them.
 foreach name {LAYOUT_DATABASE LAYOUT_PARASITICS CORNER CORNER_LIBS CORNER_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "corner_timing: $name is not set" }
 }
