@@ -84,6 +84,32 @@ of hold at the fast corner in every mode, against +0.026 ns in the session
 that writes them (mean 1.2628 ns for ``clk``). The integration notes now give
 these figures.
 
+A trial in a separate build folder sourced the constraints again in the
+repair hook after the routed evening-out, before the repairs after routing,
+and rebuilt the layout from routing (``make final THREADS=8``, 9.6 minutes).
+It gained nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading, fast corner
+     - ``4a5adbc``
+     - trial
+   * - flow's final report (``6_final.sdc``)
+     - +0.071 ns
+     - -0.034 ns (total -0.269 ns)
+   * - ``make corner-timing``, hold
+     - +0.026 ns
+     - +0.026 ns
+   * - ``make corner-timing``, setup at the slow corner
+     - +0.259 ns
+     - +0.259 ns
+
+The hold figure read afresh did not move, and the written ``6_final.sdc``
+still named ``product_index[2]``, since re-sourcing inside a hook does not
+change the file that the flow writes. Why the repairs did not lift the input
+paths was not taken apart, and the trial did not land.
+
 Kit's extra DRC rules and density
 ---------------------------------
 
@@ -178,6 +204,6 @@ Open
 ----
 
 * The repairs after routing count the input ports from the register chosen
-  after the tree, as above. Reading the constraints again after the routed
-  evening-out changes the layout, and has not been tried.
+  after the tree, as above. The one trial of reading the constraints again
+  gained nothing, and its cause is not known.
 * Density fails without fill, which the block leaves to the chip.
